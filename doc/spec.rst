@@ -1,0 +1,350 @@
+Bagworm-SPEC specification
+==========================
+
+Bagworm-SPEC is the zoom spectrometer of the radio-telescope backend ASIC.
+The top level, ``bagworm_spec``, takes two 8-bit real ADC samples in every
+cycle of the 1.125 GHz core clock, splits the 1.125 GHz IF band into 16
+coarse channels spaced 70.3 MHz and sends any eight of them to eight copies of
+the hardened partition ``zoom_engine``. Each engine transforms its channel
+into 512 fine channels of 137 kHz, integrates their power in one of two banks
+and reads the finished bank out through a per-bin gain. A collector merges the
+eight spectra onto one 64-bit AXI4-Stream output. An AHB-Lite slave on the
+250 MHz fabric clock holds the settings and the gain tables.
+
+The chip carries four such blocks, one per polarization and sideband. The
+ports, registers and protocols are specified in the interface document
+(*Bagworm-SPEC interface*). This document fixes the data flow, the number
+formats that the reference model holds bit-true, the engine's memory
+schedule, the clocking and the floorplan.
+
+Data flow
+---------
+
+A sample pair enters in every core cycle and nothing on the input side
+stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Rate
+     - Job
+   * - ADC capture
+     - top
+     - 2 samples/cycle
+     - registers ``adc_data`` at the south edge
+   * - Window
+     - top
+     - 2 samples/cycle
+     - 32-tap window on frames of 32 samples at a hop of 16
+   * - Coarse FFT
+     - top
+     - 2 points/cycle
+     - one 32-point complex FFT every 16 cycles, frame 2m in the real part
+       and frame 2m+1 in the imaginary part
+   * - Separation
+     - top
+     - 2 bins/cycle
+     - splits the complex spectrum into the spectra of the two real frames,
+       16 channels each (bin 16 is dropped)
+   * - Bin select
+     - top
+     - 8 samples per 8 cycles
+     - picks one channel per engine, removes the hop rotation, requantizes
+       to 8-bit I/Q and adds the frame and integration markers
+   * - Station
+     - top, one per engine
+     - 1 sample per 8 cycles
+     - one pipeline register each way at the engine's pins in the spine
+   * - Corner turn
+     - engine
+     - 1 sample per 8 cycles
+     - packs 8 samples into a 128-bit word; frame f is written while frame
+       f-1 is transformed
+   * - Fine FFT
+     - engine
+     - 1 butterfly/cycle
+     - N-point radix-2 with one complex multiplier and a twiddle ROM,
+       ping-pong between two SRAMs
+   * - Detect and accumulate
+     - engine
+     - 1 bin/cycle
+     - power of the central N/2 bins, added into the accumulating bank
+   * - Readout
+     - engine
+     - 1 beat/cycle, 2 bins a beat
+     - reads the finished bank and applies the 16-bit gain of each bin with
+       two 32x16 multipliers
+   * - Collector
+     - top
+     - 1 beat/cycle
+     - merges the eight readouts, one spectrum packet at a time, through an
+       8-entry skid FIFO in flops
+   * - AHB-Lite slave
+     - top, fabric clock
+     -
+     - register file, gain windows and the crossings to the core clock
+
+The FFT length N is 1,024 (see `FFT length`_). With it the frame period at
+an engine is 8N = 8,192 cycles and each engine delivers N/2 = 512 fine
+channels per frame. At integration length 1 the eight engines deliver
+8 x 512 channels every 8,192 cycles, 500 fine channels per 1,000 cycles,
+and the stream is busy for 8 x 256 of every 8,192 cycles.
+
+Sample numbering
+----------------
+
+The core reset and its pipeline are described in the interface document. Let
+edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled high
+after a reset of at least the minimum length. The pair sampled from
+``adc_data`` at edge E+4 is x[0] (bits 7:0) and x[1] (bits 15:8), and every
+later edge adds the next pair. The sample index n therefore counts from the
+end of the reset, and every frame, integration and sequence number below
+counts from it too.
+
+Number formats
+--------------
+
+All arithmetic is on two's complement integers. Two rounding operations are
+used throughout, both round half up:
+
+* ``rnd(v, k) = (v + 2**(k-1)) >> k`` for k >= 1, with an arithmetic shift
+  (floor division by 2**k)
+* ``sat(v, lo, hi)`` clamps v to the closed range [lo, hi]
+
+A complex value is a pair (re, im). Both transforms keep one guard bit at
+their input, so that halving at every stage keeps every component in range
+even for clipped full-scale input. The magnitude of any complex value inside
+either transform stays below 2**14 x sqrt(2) = 23,170 plus the rounding of
+the stages, so no component overflows 16 bits and no saturation is needed.
+
+Window
+~~~~~~
+
+The window has 32 unsigned 16-bit coefficients::
+
+    w[n] = round(65535 * sin(pi * (n + 0.5) / 32) ** 2),  n = 0 .. 31
+
+rounded to the nearest integer. Coarse frame j holds the samples
+x[16j + n], n = 0 .. 31, so frame 0 is x[0] to x[31]. The windowed sample is
+a 16-bit signed value::
+
+    y_j[n] = rnd(x[16j + n] * w[n], 9)
+
+which equals the 8-bit sample shifted left by 7 and scaled by the window, so
+|y| <= 16,384.
+
+Radix-2 transform
+~~~~~~~~~~~~~~~~~
+
+Both transforms are radix-2 decimation in frequency on 16-bit I/Q data and
+use one stage rule. For a length L = 2**M, the twiddle table holds, for
+t = 0 .. L/2 - 1::
+
+    T_L[t] = ( sat(round( 32768 * cos(2 pi t / L)), -32768, 32767),
+               sat(round(-32768 * sin(2 pi t / L)), -32768, 32767) )
+
+so T_L[0] = (32767, 0) and T_L[L/4] = (0, -32768). Stage s = 0 .. M-1 works
+on pairs at distance h = L / 2**(s+1). For every block start b (a multiple of
+2h) and i = 0 .. h-1, with p = b + i and q = p + h::
+
+    a = x[p]
+    c = x[q]
+    u = a + c                      (17-bit components)
+    v = a - c                      (17-bit components)
+    x[p] = ( rnd(u.re, 1), rnd(u.im, 1) )
+    (tr, ti) = T_L[i * 2**s]
+    x[q] = ( rnd(v.re * tr - v.im * ti, 16),
+             rnd(v.re * ti + v.im * tr, 16) )
+
+The product sums are 34-bit. Every stage applies the multiply, also where the
+twiddle is trivial, so a stage with T_L[0] scales its lower output by
+32767/32768 and not by exactly one half. An implementation may use any
+structure that gives these values. After M stages, X[k] = x[bitrev_M(k)],
+and X[k] is the DFT of the input divided by L, within the rounding.
+
+Coarse transform and separation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For m = 0, 1, 2, ... the coarse FFT transforms the complex frame
+z_m[n] = (y_2m[n], y_2m+1[n]) with L = 32 into Z_m[k]. The separation forms
+the spectra A (frame 2m) and B (frame 2m+1) for channel c = 0 .. 15, with
+r = (32 - c) mod 32::
+
+    A[c] = ( rnd(Z[c].re + Z[r].re, 1), rnd(Z[c].im - Z[r].im, 1) )
+    B[c] = ( rnd(Z[c].im + Z[r].im, 1), rnd(Z[r].re - Z[c].re, 1) )
+
+Bin 16 is dropped. Channel c of real frame j is C_j[c], taken from A for
+even j and from B for odd j.
+
+Hop rotation and requantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hop of 16 samples advances the phase of channel c by pi x c in every
+frame. Bin select removes it by negating both components where c x j is odd::
+
+    D_j[c] = -C_j[c]  if (c * j) is odd,  else C_j[c]
+
+Engine e uses the channel ``chan[e]`` and the shift ``shift[e]`` (0 to 15) of
+the applied settings. Each component is requantized to 8 bits::
+
+    q(v) = sat(v, -128, 127)                 for shift = 0
+    q(v) = sat(rnd(v, shift), -128, 127)     for shift >= 1
+
+The engine receives one 8-bit I/Q sample per coarse frame, ``smp_data[7:0]``
+= q(D.re) and ``smp_data[15:8]`` = q(D.im), in the same cycle for all eight
+engines.
+
+Fine transform, detection and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Engine frame f holds the samples of coarse frames j = N f .. N f + N - 1 in
+order. The fine FFT input is the 8-bit sample shifted left by 7 (the guard
+bit)::
+
+    s_f[n] = ( 128 * I, 128 * Q ),  n = 0 .. N-1
+
+and the transform is the radix-2 rule above with L = N. Output bin m = 0 ..
+N/2 - 1 is the fine channel at offset k = m - N/4, lowest frequency first, so
+m takes X[(m - N/4) mod N] (for N = 1,024: X[768] to X[1023], then X[0] to
+X[255]). Its power is a 32-bit unsigned value::
+
+    P_f[m] = X.re ** 2 + X.im ** 2          (at most 2**31)
+
+Integration i covers L_i consecutive engine frames, where L_i is the
+integration length of the settings applied at its start. The first frame
+writes the bank and later frames add to it, saturating::
+
+    A_i[m] = min(2**32 - 1, sum of P_f[m] over the frames of i)
+
+Gain and output
+~~~~~~~~~~~~~~~
+
+Gains are 16-bit unsigned in 1.15 format (32768 is unity, the largest gain is
+65535/32768). With the gain bypass ``unity`` of the integration (see below)::
+
+    G(a, g) = a                                     if unity = 1
+    G(a, g) = min(2**32 - 1, rnd(a * g, 15))        if unity = 0
+
+Readout beat b = 0 .. N/4 - 1 of integration i carries
+``rdo_data[31:0]`` = G(A_i[2b], g[2b]) and ``rdo_data[63:32]`` =
+G(A_i[2b+1], g[2b+1]), where g[2b] and g[2b+1] are bits 15:0 and 31:16 of
+gain word b of that engine.
+
+Integrations and settings
+-------------------------
+
+The applied settings are the channel and shift of each engine, the
+integration length L and the gain bypass of each engine. They change only at
+an integration boundary. Integration 0 starts at engine frame 0, and
+integration i+1 starts at the frame after the last frame of integration i.
+Its sequence number is i mod 256. The top marks the first sample of every
+engine frame with ``smp_frame`` and the first sample of every integration
+with ``smp_integ``.
+
+A committed set waits in the core as the pending set. At the start of the
+next integration it becomes the applied set, and that integration is the
+first one to use it. The core records the sequence number of that
+integration, which the fabric side reads back. A second commit before the
+boundary replaces the pending set. The engine samples ``cfg_unity`` with
+the first sample of each integration and keeps it with the bank, so a delayed
+readout still uses the bypass of its own integration.
+
+Each engine counts the integrations it sees from ``smp_integ``, starting at
+0 after reset, and keeps the 8-bit number with the bank. The number returns
+with the readout on ``rdo_seq`` and on ``m_axis_tuser``.
+
+Overrun
+~~~~~~~
+
+An integration is complete when its last frame has been accumulated. Its bank
+then passes to the readout, and the next integration accumulates into the
+other bank. If the readout of the previous bank has not finished when an
+integration completes, the engine drops the completed integration, raises
+``sts_overrun`` for one cycle, and the next integration writes the dropped
+bank again. Spectra are therefore never mixed, and the sequence numbers on
+the stream show the gap: an engine that holds integration 10 while 11 and 12
+complete sends 10 and then 13.
+
+Engine memory schedule
+----------------------
+
+Each engine has five single-port SRAMs. A word is written whole, and read data
+is valid in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Word format
+   * - ``u_ct``
+     - fakeram_256x128
+     - two input frames, 8 samples a word
+     - sample n of a frame at bits 16(n mod 8)+15 .. 16(n mod 8), I in the
+       low byte; frame f at words (f mod 2) N/8 + n/8
+   * - ``u_pp0``, ``u_pp1``
+     - fakeram_256x128
+     - one frame each, 4 complex values a word
+     - value p at bits 32(p mod 4)+31 .. 32(p mod 4), re in the low half;
+       word p/4
+   * - ``u_acc``
+     - fakeram_256x128
+     - both banks, 4 bins a word
+     - bin m at bits 32(m mod 4)+31 .. 32(m mod 4); bank k at words
+       k N/8 + m/4
+   * - ``u_gain``
+     - fakeram7_256x32
+     - 512 gains, 2 a word
+     - gain word b holds bins 2b and 2b+1
+
+Per frame of 8N = 8,192 cycles:
+
+* ``u_ct``: the corner-turn writer writes one word every 64 cycles, in a
+  fixed slot 4 cycles after the bin select register, and has priority. Stage
+  0 of the transform reads 2N/8 = 256 words and waits a cycle where its read
+  meets a write.
+* ``u_pp0`` and ``u_pp1``: stage s reads ``u_ct`` (s = 0) or the SRAM that
+  stage s-1 wrote, and writes ``u_pp0`` for even s and ``u_pp1`` for odd s.
+  For a distance h >= 4 each group of 4 butterflies reads an upper and a
+  lower word and writes them back, 2 reads and 2 writes per 4 cycles; for h
+  = 2 and 1 one word holds both halves, 1 read and 1 write per 2 cycles.
+* Between stages the pipeline drains (at most 16 cycles), because stage s+1
+  reads what stage s wrote last.
+* Detection reads each of the N/4 = 256 words of the last stage's SRAM once,
+  one word per two cycles, and detects one bin a cycle. Word w holds X[k] for
+  k = bitrev(4w + j), j = 0 .. 3, so with b the bit reversal of the word
+  address it holds bins m = b and m = b + N/4 of the output order. Reading
+  b = 0, 1, 2, ... gives the bins in the order 0, 256, 1, 257, 2, 258, ...,
+  and every 8 bins fill two accumulator words.
+* ``u_acc``: accumulation reads and writes two words per 8 cycles during
+  detection and has priority over the readout, which reads one word per two
+  beats in the other cycles.
+* ``u_gain``: the readout reads one word a beat; a configuration access
+  reaches it only while the readout is idle.
+
+The transform takes 10 x 512 butterfly cycles, the drains at most
+10 x 16, stage 0 at most 16 more for corner-turn writes, and detection 512
+plus its pipeline, about 5,830 cycles in all. That is 71% of the frame and
+leaves 29% spare against the 15% required. The transform of frame f starts
+when the word that completes frame f has been written, and its detection
+ends before frame f+1 is complete.
+
+Sample latency
+~~~~~~~~~~~~~~
+
+From the bin select output register to the corner-turn write of the sample
+that completes a word is exactly 4 cycles in every engine: bin select
+register (edge 0), station register (edge 1), engine input register (edge 2),
+word register (edge 3), SRAM write (edge 4). The word register drives the
+SRAM's address, data and write enable directly.
+
+FFT length
+----------
+
+The memory set holds N up to 1,024, so the accepted range is 512 or 1,024.
+The RTL takes N from the package ``bagworm_pkg``. The cell counts at the
+first synthesis of both values are in the run records, and N = 1,024, the
+value nearest 25,000 cells per engine, is the one built.

@@ -1,0 +1,8 @@
+include = "signoff/bagworm_spec.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
