@@ -414,9 +414,11 @@ Where requests meet
      - refused while a spectrum is being read; a readout waits for an access
        that executes
    * - COMMIT and the integration boundary
-     - a set stored as pending at least one cycle before bin select emits the
+     - a set stored as pending at least 31 cycles before bin select emits the
        first sample of an integration applies to that integration, otherwise
-       to the next one; APPLIED reports which
+       to the next one; APPLIED reports which. The lead time follows from the
+       channelizer's pipeline, which takes the channel and shift before the
+       frame's bins leave the separation.
    * - two commits before one boundary
      - the later set replaces the pending one
    * - GAIN or COMMIT access and ``rst_n``

@@ -348,3 +348,62 @@ The memory set holds N up to 1,024, so the accepted range is 512 or 1,024.
 The RTL takes N from the package ``bagworm_pkg``. The cell counts at the
 first synthesis of both values are in the run records, and N = 1,024, the
 value nearest 25,000 cells per engine, is the one built.
+
+Floorplan
+---------
+
+The top is a rectangle about 1.3 high to 1 wide. The engines stand in two
+columns of four around a vertical spine that runs from the south band to the
+north edge. Slots 0 to 3 are the west column from south to north and slots 4
+to 7 the east column, which is the same block mirrored about its vertical
+axis. All top ports are on the south edge, in the order scan, AHB-Lite, clocks
+and resets, ADC, stream, from west to east.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The five macros are 84 um high, so they stand side by side in one row across
+the engine's width, never rotated by 90 degrees, because their M4 pins would
+then face north or south. Four fakeram_256x128 (16.72 um wide) and one
+fakeram7_256x32 (8.36 x 42 um) take 4 x 16.72 + 8.36 = 75.2 um of the width
+and 5,969 um2 of area. Every pin edge has logic or a pin channel in front of
+it. From the outer edge toward the spine the row is ``u_pp0`` facing east,
+the butterfly logic, ``u_pp1`` facing west, ``u_ct`` back to back with it
+facing east, the main logic with ``u_gain`` set into it, and ``u_acc`` facing
+west near the ports. The rows above and below the macro row carry the nets
+that do not fit over the macros on M5 and M6.
+
+The outline is sized from the synthesized cell area times 1.15, for the clock
+tree and repair, plus about five hold buffers on each SRAM input, at 53%
+utilization of cells, taps and macros over the core. With the plan's 3,329 um2
+of synthesized cells this gives about 178 x 106 um (18,868 um2), and 106 um
+leaves 11 um above and below the macro row. The figure is checked again
+after the first route.
+
+Top outline
+~~~~~~~~~~~
+
+Four engine rows of 106 um with three gaps of about 6 um take 442 um, and the
+south band about 35 um, which with margins gives a height of about 481 um.
+Two engines of 178 um and the 12 um spine give a width of about 370 um, and
+481 / 370 = 1.3. The channels between engines are the spine (12 um) and the
+row gaps (6 um), both within the specification's 12 um.
+
+Over an engine the top routes only on M7, which is vertical. A spine wire
+that runs on M7 over the engines turns toward the spine in a row gap, on M2,
+M4 and M6, and reaches the engine's pins from the spine. Its repeaters stand in
+the gap rows. The station registers of each slot stand in the spine beside its
+pins. The spine rows are shorter than 14 um, so the floorplan script places
+their taps itself.
+
+The south band holds the ADC capture, the channelizer, bin select, the
+collector, the AHB-Lite slave and the clock roots, in the order of the pins
+below them. The channelizer's multipliers sit in the middle of the band beside
+the clock root.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Engines route on M1 to M6 and the top on M1 to M7. The macros obstruct M1 to
+M4, so engine signals cross them on M5 and M6, and the top's spine wires run on
+M7 over the engines.
