@@ -12,8 +12,10 @@ module bin_select #(
   input  logic [31:0]  set_shift,
   input  logic [15:0]  set_integ,
   input  logic [7:0]   set_unity,
+  input  logic [1:0]   set_tag,
   output logic         applied_pulse,
   output logic [7:0]   applied_seq,
+  output logic [1:0]   applied_tag,
   output logic         smp_valid,
   output logic         smp_frame,
   output logic         smp_integ,
@@ -46,6 +48,7 @@ module bin_select #(
   logic               tag_integ;
   logic               tag_applied;
   logic [7:0]         tag_unity;
+  logic [1:0]         tag_set_tag;
   logic [3:0]         low_position [ENGINES];
   logic [3:0]         high_position [ENGINES];
   logic               high_from_low [ENGINES];
@@ -83,13 +86,15 @@ module bin_select #(
     .set_shift     (set_shift),
     .set_integ     (set_integ),
     .set_unity     (set_unity),
+    .set_tag       (set_tag),
     .applied_chan  (applied_chan),
     .applied_shift (applied_shift),
     .tag_valid     (tag_valid),
     .tag_frame     (tag_frame),
     .tag_integ     (tag_integ),
     .tag_applied   (tag_applied),
-    .tag_unity     (tag_unity)
+    .tag_unity     (tag_unity),
+    .tag_set_tag   (tag_set_tag)
   );
 
   // CAPTURE
@@ -200,6 +205,7 @@ module bin_select #(
       integ_count <= 8'd0;
       applied_pulse <= 1'b0;
       applied_seq <= 8'd0;
+      applied_tag <= 2'd0;
     end else begin
       smp_valid <= emit_even || emit_odd;
       smp_frame <= emit_even && tag_frame;
@@ -213,6 +219,7 @@ module bin_select #(
         integ_count <= integ_count + 8'd1;
         if (tag_applied) begin
           applied_seq <= integ_count;
+          applied_tag <= tag_set_tag;
         end
       end
     end

@@ -10,13 +10,15 @@ module bin_select_control #(
   input  logic [31:0] set_shift,
   input  logic [15:0] set_integ,
   input  logic [7:0]  set_unity,
+  input  logic [1:0]  set_tag,
   output logic [31:0] applied_chan,
   output logic [31:0] applied_shift,
   output logic        tag_valid,           // tags of the transform whose frame 2m is emitted next
   output logic        tag_frame,
   output logic        tag_integ,
   output logic        tag_applied,
-  output logic [7:0]  tag_unity
+  output logic [7:0]  tag_unity,
+  output logic [1:0]  tag_set_tag          // tag of the set applied at that transform
 );
 
   localparam int SWEEPS = bagworm_pkg::FFT_LENGTH / 2;   // transforms per engine frame
@@ -32,6 +34,7 @@ module bin_select_control #(
   logic [31:0]                pending_shift;
   logic [15:0]                pending_integ;
   logic [7:0]                 pending_unity;
+  logic [1:0]                 pending_tag;
   logic                       first_frame;
   logic                       first_integ;
   logic                       apply;
@@ -40,6 +43,7 @@ module bin_select_control #(
   logic                       early_integ;
   logic                       early_applied;
   logic [7:0]                 early_unity;
+  logic [1:0]                 early_set_tag;
 
   // START
   assign running = (warmup == 2'(DECISIONS_SKIPPED));
@@ -59,6 +63,7 @@ module bin_select_control #(
       pending_shift <= set_shift;
       pending_integ <= set_integ;
       pending_unity <= set_unity;
+      pending_tag <= set_tag;
     end
   end
 
@@ -127,10 +132,12 @@ module bin_select_control #(
       early_integ <= first_integ;
       early_applied <= apply;
       early_unity <= apply ? pending_unity : applied_unity;
+      early_set_tag <= pending_tag;
       tag_frame <= early_frame;
       tag_integ <= early_integ;
       tag_applied <= early_applied;
       tag_unity <= early_unity;
+      tag_set_tag <= early_set_tag;
     end
   end
 

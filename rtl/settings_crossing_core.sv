@@ -1,0 +1,91 @@
+// Core side of the settings crossing: set store, acknowledge and the applied toggle.
+module settings_crossing_core (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // from the fabric side
+  input  logic        fabric_request,
+  input  logic [31:0] fabric_chan,
+  input  logic [31:0] fabric_shift,
+  input  logic [15:0] fabric_integ,
+  input  logic [7:0]  fabric_unity,
+  input  logic [1:0]  fabric_tag,
+  output logic        acknowledge,
+
+  // channelizer
+  output logic        set_store,
+  output logic [31:0] set_chan,
+  output logic [31:0] set_shift,
+  output logic [15:0] set_integ,
+  output logic [7:0]  set_unity,
+  output logic [1:0]  set_tag,
+  input  logic        applied_pulse,
+  input  logic [7:0]  applied_seq,
+  input  logic [1:0]  applied_tag,
+
+  // to the fabric side
+  output logic        applied_toggle,
+  output logic [7:0]  applied_seq_held,
+  output logic [1:0]  applied_tag_held
+);
+
+  logic request;
+  logic armed;
+  logic take;
+
+  // REQUEST
+  // No reset on the synchronizer: after a core reset it shows the request's true level, and a
+  // request is taken only after it has been seen low.
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fabric_request),
+    .q     (request)
+  );
+
+  assign take = request && armed && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      armed <= 1'b0;
+      acknowledge <= 1'b0;
+      set_store <= 1'b0;
+    end else begin
+      if (!request) begin
+        armed <= 1'b1;
+      end
+      acknowledge <= request && armed;
+      set_store <= take;
+    end
+  end
+
+  // SET CAPTURE
+  // The held registers keep no reset, so a core reset never changes data that the other side
+  // may still be taking.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      set_chan <= fabric_chan;
+      set_shift <= fabric_shift;
+      set_integ <= fabric_integ;
+      set_unity <= fabric_unity;
+      set_tag <= fabric_tag;
+    end
+  end
+
+  // APPLIED RETURN
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      applied_toggle <= 1'b0;
+    end else if (applied_pulse) begin
+      applied_toggle <= !applied_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (applied_pulse) begin
+      applied_seq_held <= applied_seq;
+      applied_tag_held <= applied_tag;
+    end
+  end
+
+endmodule
