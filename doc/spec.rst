@@ -407,3 +407,74 @@ Routing layers
 Engines route on M1 to M6 and the top on M1 to M7. The macros obstruct M1 to
 M4, so engine signals cross them on M5 and M6, and the top's spine wires run on
 M7 over the engines.
+
+Clocking
+--------
+
+The core clock enters on the south edge. The top owns its tree: a placed
+trunk runs from the root buffer up the spine to the middle of the engine
+array, about 240 um, then splits in a balanced tree with equal wire and buffer
+count to the eight engine clock pins, up to about 170 um more. Inside each
+engine one tree reaches all flops and the five SRAM clock pins, with the SRAMs
+balanced to the flops. The top's own registers in the south band and the
+stations hang on a separate branch padded to the engines' register arrival.
+The fabric clock's tree is small and stays in the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - Plan
+     - Limit
+   * - root to every engine clock pin
+     - 200 ps, equal within 15 ps
+     -
+   * - engine pin to its registers and SRAM clock pins (the engine's budgeted
+       latency)
+     - 200 ps, spread within 40 ps
+     -
+   * - top registers
+     - same mean as the engines' registers, within 40 ps
+     -
+   * - insertion delay, any sink
+     - about 430 ps (207.5 + 220)
+     - 595 ps
+   * - skew over all flops and SRAM clock pins, both levels
+     - 80 ps (15 + 40, plus 25 for 5% variation on the unshared part)
+     - 100 ps
+
+Each engine's budget states the latency it assumes, and flat extracted timing
+must lie within 25 ps of it in every slot. That holds only if the top's last
+clock buffer gives the engine pin the slew of the ``BUFx2_ASAP7_75t_R`` that
+the engine's constraints assume, and if the engine's timing views are written
+without the clock port's driving cell.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+Every engine port is registered on both sides, so every boundary path runs
+from a register on one level to a register on the other within one cycle of
+888.9 ps. The engine owns 150 ps of each path, counted from the mean clock
+arrival at its port registers, so its port delays are 738.9 ps (9,850 ps in
+``shift``). For an input the 150 ps cover the pin to the flop's D and its
+setup; for an output, clock to Q and the output buffer. The top's 738.9 ps
+cover the station register's clock to Q, about 30 um of wire, setup, 25 ps of
+uncertainty and up to 40 ps of clock offset between station and engine.
+Minimum delays are 0 on both sides, so hold sets the limit at the boundary.
+Each level repairs its own hold, and the top inserts the hold delay on its
+side of the spine.
+
+Supply
+~~~~~~
+
+The engine's grid has M1 rails and M5 and M6 straps, which also serve as the
+engine's supply pins and reach the macros' M4 rails. The top adds M7 straps
+over the engines, joined to their M6 pins, and an M8 and M9 mesh. The supply
+enters at bumps on M9. Each rail has a bump every 50 um in both directions,
+and the two rails are offset by 25 um, so neighbouring bumps stand 35.4 um
+apart. Each bump is a 16 um pad fed at three points along the M9 strap under
+it. For IR analysis the SRAMs take 1.5 mW (256x128) and 0.4 mW (256x32). The
+power estimate before layout is about 19 mW per engine and 170 mW for the
+block, about 1.0 W/mm2, on the typical-only SRAM views (an estimate). The
+3% drop allowed per rail is shared out as 1% for the engine and 2% for the
+top, since their drops add.
