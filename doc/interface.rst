@@ -247,7 +247,11 @@ high) for:
 * a write to APPLIED or STATUS
 * a GAIN access refused by the engine; software retries it
 * a GAIN or COMMIT access made while the core-in-reset flag is set, or still
-  waiting when it rises; the set or the access is then not performed
+  waiting when it rises. A set or access made while the flag is set is not
+  performed. One still waiting when the flag rises may already have reached
+  the core before its reset: a GAIN write may then have been performed, and a
+  committed set is lost with the core's reset and sent again after it.
+  Software repeats a GAIN access that ended with ERROR.
 
 IDLE and BUSY transfers get a zero-wait OKAY.
 
@@ -422,8 +426,9 @@ Where requests meet
    * - two commits before one boundary
      - the later set replaces the pending one
    * - GAIN or COMMIT access and ``rst_n``
-     - ERROR once the synchronized core-in-reset flag is set; an access that
-       completed before it is kept
+     - ERROR once the synchronized core-in-reset flag is set; a GAIN write that
+       reached the engine before its reset may have been performed, since the
+       gain SRAM keeps its contents through ``rst_n``
    * - any access and ``hresetn``
      - the access is abandoned; the core finishes a started GAIN access and
        drops its acknowledge, and the fabric waits for that before its next
