@@ -502,7 +502,8 @@ module bagworm_spec_tb;
 
   // GAIN TABLES
   // Every write that the bus completed with OKAY is kept with its issue and completion cycles, so that
-  // the table of any moment can be rebuilt.
+  // the table of any moment can be rebuilt. A write that ended with ERROR across a core reset may have
+  // been performed all the same, so the run that makes one reads the word back and adds it if so.
   int          gain_writes [ENGINES];
   logic [7:0]  gain_write_word [ENGINES][MAX_GAIN_WRITES];
   logic [31:0] gain_write_value [ENGINES][MAX_GAIN_WRITES];
@@ -1172,6 +1173,7 @@ module bagworm_spec_tb;
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] value;
+    logic [31:0] gain_in_reset;
     bit error;
     longint issued;
     longint done;
@@ -1193,7 +1195,10 @@ module bagworm_spec_tb;
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS with the core in reset");
     expect_error(1'b1, REG_COMMIT, 3'd2, "COMMIT write with the core in reset");
     expect_error(1'b0, REG_COMMIT, 3'd2, "COMMIT read with the core in reset");
-    expect_error(1'b1, gain_address(3, 17), 3'd2, "GAIN write with the core in reset");
+    gain_in_reset = next_random(host_random);
+    ahb_transfer(1'b1, gain_address(3, 17), gain_in_reset, 3'd2, data, error, issued, done);
+    if (!error || last_waits != 1)
+      fail($sformatf("GAIN write with the core in reset: ERROR %0d after %0d wait cycles", error, last_waits));
     expect_error(1'b0, gain_address(5, 200), 3'd2, "GAIN read with the core in reset");
     reg_write(REG_CHAN, 32'h0123_4567);
     reg_expect(REG_CHAN, 32'hFFFF_FFFF, 32'h0123_4567, "CHAN written with the core in reset");
@@ -1322,6 +1327,19 @@ module bagworm_spec_tb;
       gain_read_retry(e, e == 0 ? 0 : BEATS - 1);
     end
 
+    // the GAIN write made with the core in reset was not performed
+    for (int tries = 0; tries <= 100; tries++) begin
+      ahb_transfer(1'b0, gain_address(3, 17), 32'h0, 3'd2, data, error, issued, done);
+      if (!error)
+        break;
+      if (tries == 100)
+        fail("GAIN read of engine 3 refused 100 times");
+      repeat (4)
+        @(negedge hclk);
+    end
+    if (!error && data == gain_in_reset)
+      fail($sformatf("gain word 17 of engine 3 holds 0x%08h, written while the core was in reset", data));
+
     // COMMIT while a set is in flight, then APPLIED
     expected = '{chan: 32'hFEDC_BA98, shift: 32'h4444_4444, integ: 16'h0, unity: 8'hFF};
     reg_write(REG_CHAN, expected.chan);
@@ -1371,26 +1389,57 @@ module bagworm_spec_tb;
       fail($sformatf("read in the first cycle after hresetn: ERROR %0d, UNITY 0x%08h", error, data));
   endtask
 
+  task automatic wait_status_set();
+    logic [31:0] data;
+    for (int tries = 0; tries < 50; tries++) begin
+      reg_read(REG_STATUS, data);
+      if (data[0] == 1'b1)
+        return;
+    end
+    fail("STATUS never showed the core in reset");
+  endtask
+
+  // A GAIN write that ended with ERROR across rst_n leaves the word at its old or its new value, and
+  // every later read returns the value that the first one found.
+  task automatic check_cut_gain_word(input int engine, input int word, input logic [31:0] data, input logic [31:0] old_value,
+                                     input logic [31:0] value, input bit refused, inout bit held_known,
+                                     inout logic [31:0] held, input string when);
+    if (held_known && data != held)
+      fail($sformatf("gain word %0d of engine %0d reads 0x%08h %s, expected 0x%08h; the write across rst_n got %s", word,
+                     engine, data, when, held, refused ? "ERROR" : "OKAY"));
+    else if (!held_known && data != old_value && data != value)
+      fail($sformatf("gain word %0d of engine %0d reads 0x%08h %s after a write that got ERROR across rst_n; old 0x%08h, new 0x%08h",
+                     word, engine, data, when, old_value, value));
+    held = data;
+    held_known = 1'b1;
+  endtask
+
   task automatic run_core_reset_gain();
     logic [31:0] data;
+    logic [31:0] unused;
     logic [31:0] value;
     logic [31:0] old_value;
+    logic [31:0] held;
+    bit held_known;
     bit refused;
     bit error;
     longint issued;
     longint done;
+    longint write_issued;
     longint released;
     longint access_done;
     int engine;
     int word;
     int outcome_okay;
-    int outcome_error;
+    int outcome_kept;
+    int outcome_performed;
 
     load_case("tones");
     power_up();
     wait_status_clear();
     outcome_okay = 0;
-    outcome_error = 0;
+    outcome_kept = 0;
+    outcome_performed = 0;
     for (int k = 0; k < 72; k++) begin
       engine = k % ENGINES;
       word = (5 * k + 3) % BEATS;
@@ -1401,7 +1450,7 @@ module bagworm_spec_tb;
       // rst_n falls k core cycles after the address phase of the access
       fork
         begin
-          gain_write(engine, word, value, refused);
+          ahb_transfer(1'b1, gain_address(engine, word), value, 3'd2, unused, refused, write_issued, done);
           access_done = cycle;
         end
         begin
@@ -1422,33 +1471,84 @@ module bagworm_spec_tb;
       join
       if (access_done > released)
         fail($sformatf("gain access at offset %0d ended %0d cycles after rst_n was released", k, access_done - released));
-      if (refused)
-        outcome_error++;
-      else
-        outcome_okay++;
+      held_known = !refused;
+      held = value;
 
       // first fabric cycle after rst_n: a register access, then a GAIN access
       @(negedge hclk);
       reg_expect(REG_CHAN, 32'hFFFF_FFFF, shadow.chan, "register read in the first cycle after rst_n");
       ahb_transfer(1'b0, gain_address(engine, word), 32'h0, 3'd2, data, error, issued, done);
-      if (!error && data != (refused ? old_value : value))
-        fail($sformatf("gain word %0d of engine %0d reads 0x%08h right after rst_n; the access %s", word, engine, data,
-                       refused ? "got ERROR" : "got OKAY"));
-      wait_status_clear();
+      if (!error)
+        check_cut_gain_word(engine, word, data, old_value, value, refused, held_known, held, "right after rst_n");
 
-      // the refused request must not be executed after the reset
+      // the first access after the core-in-reset flag fell is performed
+      wait_status_clear();
+      ahb_transfer(1'b0, gain_address(engine, word), 32'h0, 3'd2, data, error, issued, done);
+      if (error)
+        fail($sformatf("first GAIN access after the core-in-reset flag fell got ERROR (offset %0d)", k));
+      else
+        check_cut_gain_word(engine, word, data, old_value, value, refused, held_known, held,
+                            "in the first access after the core-in-reset flag fell");
+
+      // a write cut by the reset is not performed after it
       repeat (8)
         @(negedge hclk);
       ahb_transfer(1'b0, gain_address(engine, word), 32'h0, 3'd2, data, error, issued, done);
       if (error)
         fail("GAIN read after the core-in-reset flag fell got ERROR");
-      else if (data != (refused ? old_value : value))
-        fail($sformatf("gain word %0d of engine %0d reads 0x%08h after a write that got %s across rst_n at offset %0d", word,
-                       engine, data, refused ? "ERROR" : "OKAY", k));
+      else
+        check_cut_gain_word(engine, word, data, old_value, value, refused, held_known, held,
+                            $sformatf("after the reset at offset %0d", k));
+
+      if (!refused)
+        outcome_okay++;
+      else if (held_known && held == value) begin
+        outcome_performed++;
+        record_gain_write(engine, word, value, write_issued, core_reset_at);
+      end else
+        outcome_kept++;
     end
-    $display("note: gain accesses across rst_n: %0d OKAY, %0d ERROR", outcome_okay, outcome_error);
-    if (outcome_okay == 0 || outcome_error == 0)
-      fail("the sweep did not reach both outcomes of a gain access across rst_n");
+    $display("note: gain writes across rst_n: %0d OKAY, %0d ERROR and performed, %0d ERROR and not performed", outcome_okay,
+             outcome_performed, outcome_kept);
+    if (outcome_okay == 0 || outcome_performed + outcome_kept == 0)
+      fail("the sweep did not reach both responses of a gain write across rst_n");
+
+    // GAIN accesses made while STATUS shows the core in reset are not performed
+    for (int e = 0; e < ENGINES; e++) begin
+      word = (29 * e + 7) % BEATS;
+      old_value = next_random(host_random);
+      value = ~old_value;
+      gain_write_retry(e, word, old_value);
+      assert_core_reset();
+      wait_status_set();
+      ahb_transfer(1'b1, gain_address(e, word), value, 3'd2, unused, error, issued, done);
+      if (!error)
+        fail($sformatf("GAIN write to engine %0d made while STATUS shows the core in reset got OKAY", e));
+      ahb_transfer(1'b0, gain_address(e, word), 32'h0, 3'd2, data, error, issued, done);
+      if (!error)
+        fail($sformatf("GAIN read of engine %0d made while STATUS shows the core in reset got OKAY", e));
+      reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after GAIN accesses during a core reset");
+      while (cycle < core_reset_at + 32)
+        @(negedge clk);
+      release_core_reset();
+
+      // first access after the flag fell: a read of the word, or a write to its neighbour
+      wait_status_clear();
+      if (e % 2 == 0) begin
+        ahb_transfer(1'b0, gain_address(e, word), 32'h0, 3'd2, data, error, issued, done);
+        if (error)
+          fail($sformatf("first GAIN access after the core-in-reset flag fell got ERROR (engine %0d)", e));
+        else if (data != old_value)
+          fail($sformatf("gain word %0d of engine %0d reads 0x%08h after a write made during the core reset; written before 0x%08h",
+                         word, e, data, old_value));
+      end else begin
+        gain_write(e, word + 1, value ^ 32'h00FF_FF00, refused);
+        if (refused)
+          fail($sformatf("first GAIN access after the core-in-reset flag fell got ERROR (engine %0d)", e));
+        gain_read_retry(e, word + 1);
+      end
+      gain_read_retry(e, word);
+    end
   endtask
 
   // Settings for which the tones case has power files: channels 0 to 7 at shifts 2, 4 and 6, and
