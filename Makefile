@@ -1,0 +1,139 @@
+THREADS ?= 4
+BUILD ?= build
+PLATFORM_LIB_DIR := $(CURDIR)/build/platform/lib
+CLOCK_GATE_MIN ?= 16
+FFT_LENGTHS := 512 1024
+
+ENGINE := zoom_engine
+TOP := bagworm_spec
+ENGINE_JSON := $(firstword $(wildcard designs/$(ENGINE).json) design.json)
+ENGINE_FILES ?= $(shell python3 scripts/design_files.py $(ENGINE_JSON))
+TOP_FILES ?= $(shell python3 scripts/design_files.py design.json)
+ENGINE_SDC ?= constraints/$(ENGINE)_func.sdc
+TOP_SDC ?= constraints/$(TOP)_func.sdc
+
+export FLOW_HOME
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+STAMP := python3 scripts/stamp.py
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Yosys's own prefix-adder map infers a latch on a loop index that is never used.
+YOSYS := yosys -q -w "Latch inferred for signal .*_lcu_han_carlson" -l
+COMMON_TCL := flow/platform.tcl flow/common.tcl
+
+.PHONY: FORCE platform ci ci-flow ci-early pictures engine-cells top-cells
+
+platform: build/platform/unpacked
+build/platform/unpacked: scripts/unpack_platform.sh
+	scripts/unpack_platform.sh $(PLATFORM_LIB_DIR)
+	touch $@
+
+# LEVEL RULES
+# $(1) target prefix, $(2) design, $(3) RTL files, $(4) SDC, $(5) blackboxed modules,
+# $(6) extra floorplan inputs
+define level_rules
+$(1)_DIR := $(BUILD)/$(2)
+$(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
+  LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
+  ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
+$(1)_LEVEL_TCL := $$(wildcard flow/$(2)/*.tcl)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-picture $(1)-checks
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-pdn: $$($(1)_DIR)/3_pdn.odb
+$(1)-scan: $$($(1)_DIR)/4_scan.odb
+$(1)-place: $$($(1)_DIR)/5_place.odb
+
+$$($(1)_DIR)/stamps/synth: FORCE
+	@$(STAMP) $$@ flow/synth.tcl flow/abc_delay.script flow/platform.tcl $$(wildcard flow/$(2)/synth_settings.tcl) $(3) \
+	  --value CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) --value FILES="$(3)"
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth | build/platform/unpacked
+	@test -n "$(3)" || (echo "No RTL file list for $(2)"; false)
+	mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_ENV) STAGE_DIR=$(CURDIR)/$$($(1)_DIR) REPORT_DIR=$(CURDIR)/$$($(1)_DIR)/reports \
+	  SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="$(5)" CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+	  $(YOSYS) $$($(1)_DIR)/logs/synth.log -c flow/synth.tcl
+	mv $$($(1)_DIR)/synth.v $$@
+	python3 scripts/cell_report.py $$($(1)_DIR)/reports/synth_stat.txt > $$($(1)_DIR)/reports/synth_cells.txt
+
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/stamps/synth FORCE
+	@$(STAMP) $$@ $$< flow/floorplan.tcl $(COMMON_TCL) $$($(1)_LEVEL_TCL) $(4) $(6)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan $$($(1)_DIR)/1_synth.v $(6)
+	$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl > $$($(1)_DIR)/logs/floorplan.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/floorplan.log; false)
+
+$$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/stamps/floorplan FORCE
+	@$(STAMP) $$@ $$< flow/pdn.tcl
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn $$($(1)_DIR)/2_floorplan.odb
+	$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl > $$($(1)_DIR)/logs/pdn.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/pdn.log; false)
+
+$$($(1)_DIR)/stamps/scan: $$($(1)_DIR)/stamps/pdn FORCE
+	@$(STAMP) $$@ $$< flow/scan.tcl
+$$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/stamps/scan $$($(1)_DIR)/3_pdn.odb
+	$$($(1)_ENV) $(OPENROAD) flow/scan.tcl > $$($(1)_DIR)/logs/scan.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/scan.log; false)
+
+$$($(1)_DIR)/stamps/place: $$($(1)_DIR)/stamps/scan FORCE
+	@$(STAMP) $$@ $$< flow/place.tcl flow/stitch.tcl
+$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/stamps/place $$($(1)_DIR)/4_scan.odb
+	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/logs/place.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/place.log; false)
+
+# The timer reports an SDC pattern that matches nothing only as a warning while reading.
+$(1)-checks: $$($(1)_DIR)/5_place.odb
+	$$($(1)_ENV) $(OPENROAD) flow/checks.tcl > $$($(1)_DIR)/logs/checks.log 2>&1 || (grep FAIL $$($(1)_DIR)/logs/checks.log; false)
+	! grep -E "WARNING STA-[0-9]+\].*not found" $$($(1)_DIR)/logs/checks.log
+	python3 scripts/check_floorplan.py --reports $$($(1)_DIR)/reports
+
+$(1)-picture: $$($(1)_DIR)/5_place.odb
+	$$($(1)_ENV) $(OPENROAD) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
+	mkdir -p runs/pictures
+	cp $$($(1)_DIR)/reports/$(2)_place.png runs/pictures/
+
+$(1)-cells: $$(foreach n,$(FFT_LENGTHS),$$($(1)_DIR)/fft$$(n)/1_synth.v)
+	python3 scripts/cell_report.py --compare $$(foreach n,$(FFT_LENGTHS),$$($(1)_DIR)/fft$$(n)/reports/synth_stat.txt) \
+	  | tee $$($(1)_DIR)/reports/cells_by_fft_length.txt
+
+.PRECIOUS: $$($(1)_DIR)/fft%/bagworm_pkg.sv
+$$($(1)_DIR)/fft%/bagworm_pkg.sv: rtl/bagworm_pkg.sv
+	mkdir -p $$(@D)
+	sed -E 's/(FFT_LENGTH = )[0-9]+/\1$$*/' $$< > $$@
+	grep -q "FFT_LENGTH = $$*;" $$@
+
+$$($(1)_DIR)/fft%/1_synth.v: $$($(1)_DIR)/fft%/bagworm_pkg.sv $(3) flow/synth.tcl flow/abc_delay.script flow/platform.tcl \
+  $$(wildcard flow/$(2)/synth_settings.tcl) | build/platform/unpacked
+	mkdir -p $$(@D)/logs
+	$$($(1)_ENV) STAGE_DIR=$(CURDIR)/$$(@D) REPORT_DIR=$(CURDIR)/$$(@D)/reports \
+	  SYNTH_FILES="$$< $$(filter-out %/bagworm_pkg.sv,$(3))" SYNTH_BLACKBOXES="$(5)" \
+	  CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+	  $(YOSYS) $$(@D)/logs/synth.log -c flow/synth.tcl
+	mv $$(@D)/synth.v $$@
+endef
+
+$(eval $(call level_rules,engine,$(ENGINE),$(ENGINE_FILES),$(ENGINE_SDC),,flow/bagworm_spec/engine_pins.tcl))
+ENGINE_VIEWS := $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef $(BUILD)/$(ENGINE)/abstract/$(ENGINE)_SS.lib
+$(eval $(call level_rules,top,$(TOP),$(TOP_FILES),$(TOP_SDC),$(ENGINE),$(ENGINE_VIEWS)))
+
+# ENGINE ABSTRACT
+$(BUILD)/$(ENGINE)/abstract/$(ENGINE)_SS.lib: $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef
+
+.PHONY: engine-abstract
+engine-abstract: $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef
+$(BUILD)/$(ENGINE)/stamps/abstract: $(BUILD)/$(ENGINE)/stamps/place FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl
+$(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef: $(BUILD)/$(ENGINE)/stamps/abstract $(BUILD)/$(ENGINE)/5_place.odb
+	for corner in SS TT FF; do \
+	  $(engine_ENV) CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(engine_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# CI
+# The engine through placement, held to its constraints, macros, supplies and floorplan
+# targets, then the early sign-off of both levels.
+ci: ci-flow ci-early
+ci-flow: engine-checks
+ci-early: $(BUILD)/$(ENGINE)/5_place.odb $(BUILD)/$(TOP)/1_synth.v
+	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/5_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v
+
+pictures: engine-picture top-picture
+
+FORCE:

@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/bagworm_spec/engine_pins.tcl
+
+# OUTLINE
+set core_margin 1.08
+set spine_width 12.0
+set engine_row_gap 6.0
+set south_band 35.0
+set top_margin 1.08
+
+# ENGINES
+# Slots 0 to 3 stand west from south to north, 4 to 7 east. The east column is mirrored so
+# that its pins face the spine too.
+set engine_master zoom_engine
+set engine_abstract_dir $::env(ENGINE_ABSTRACT_DIR)
+set level_lefs [list $engine_abstract_dir/$engine_master.lef]
+proc level_libs {corner} {
+  global engine_abstract_dir engine_master
+  return [list $engine_abstract_dir/${engine_master}_$corner.lib]
+}
+set engine_halo 0.54
+
+# PINS
+# West to east on the south edge.
+set pin_order [concat \
+  scan_en [bus_bits scan_in 9] [bus_bits scan_out 9] \
+  hsel hwrite hready [bus_bits haddr 16] [bus_bits htrans 2] [bus_bits hsize 3] \
+  [bus_bits hwdata 32] [bus_bits hrdata 32] hreadyout hresp \
+  clk rst_n hclk hresetn \
+  [bus_bits adc_data 16] \
+  [bus_bits m_axis_tdata 64] m_axis_tvalid m_axis_tlast m_axis_tready [bus_bits m_axis_tid 3] \
+  [bus_bits m_axis_tuser 8]]
+set pin_edge south
+set pin_layer M5
+set pin_length 0.4
+
+# TAPS
+set tap_distance 25.0
+
+# POWER GRID
+set rail_pitch 0.54
+set strap5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+set strap8 {-width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0}
+set strap9 {-width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60
+# Over the engines the top has only M7, so the placer's congestion estimate overflows there
+# and inflates the top's cells without end. Routability is judged at global route instead.
+set placement_options {}
+
+# SCAN
+# Chains per clock, numbered in this order.
+set scan_plan {clk 8 hclk 1}
+set synchronizer_first_stage *.meta_reg
+# Chain k of every engine follows the top's own part of chain k, up the west column and
+# down the east one.
+set scan_block_clock clk
+set scan_block_order {u_engine0 u_engine1 u_engine2 u_engine3 u_engine7 u_engine6 u_engine5 u_engine4}
+
+# CHECKS
+set macro_orientations {R0 MY}
