@@ -61,9 +61,13 @@ module corner_turn (
 
   // WORD REGISTER
   // The word register drives u_ct directly, so a completed word is written two edges after the input register.
+  // Each slot is written under its own decode, because the netlist form of a part-select write at a variable
+  // position is a shift by a negative amount, which Verilator simulates wrongly.
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      ct_wdata[16 * sample_position[2:0] +: 16] <= sample_data;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (accepted && sample_position[2:0] == 3'(slot)) begin
+        ct_wdata[16 * slot +: 16] <= sample_data;
+      end
     end
   end
 

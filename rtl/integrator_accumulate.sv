@@ -192,12 +192,16 @@ module integrator_accumulate
 
   assign total = sum[32] ? '1 : sum[31:0];
 
+  // Each lane is written under its own decode, because a part-select write at a variable position becomes a
+  // shift by a negative amount in the netlist form, which Verilator simulates wrongly.
   always_ff @(posedge datapath_clk) begin
-    if (stage_valid[4] && !stage_upper[4]) begin
-      lower_word[32*stage_lane[4] +: 32] <= total;
-    end
-    if (stage_valid[4] && stage_upper[4]) begin
-      upper_word[32*stage_lane[4] +: 32] <= total;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stage_valid[4] && !stage_upper[4] && stage_lane[4] == 2'(lane)) begin
+        lower_word[32 * lane +: 32] <= total;
+      end
+      if (stage_valid[4] && stage_upper[4] && stage_lane[4] == 2'(lane)) begin
+        upper_word[32 * lane +: 32] <= total;
+      end
     end
   end
 
