@@ -27,39 +27,40 @@ module integrator_carry_save #(
 
   localparam int LEVELS = level_count(ROWS);
 
-  logic [WIDTH-1:0] level [LEVELS+1][ROWS];
-
-  for (genvar i = 0; i < ROWS; i++) begin : first_level
-    assign level[0][i] = rows[i];
-  end
-
   // FULL ADDER LEVELS
+  // Each level has its own row array. A single array for all levels looks to Verilator like a
+  // combinational loop, and the simulation then runs many times slower.
   for (genvar l = 0; l < LEVELS; l++) begin : reduce
     localparam int COUNT = rows_after(ROWS, l);
     localparam int ADDERS = COUNT / 3;
+
+    logic [WIDTH-1:0] source [COUNT];
+    logic [WIDTH-1:0] result [2*ADDERS+COUNT%3];
+
+    if (l == 0) begin : first_level
+      assign source = rows;
+    end else begin : later_level
+      assign source = reduce[l-1].result;
+    end
 
     for (genvar k = 0; k < ADDERS; k++) begin : adder
       logic [WIDTH-1:0] a;
       logic [WIDTH-1:0] b;
       logic [WIDTH-1:0] c;
 
-      assign a = level[l][3*k];
-      assign b = level[l][3*k+1];
-      assign c = level[l][3*k+2];
-      assign level[l+1][2*k] = a ^ b ^ c;
-      assign level[l+1][2*k+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      assign a = source[3*k];
+      assign b = source[3*k+1];
+      assign c = source[3*k+2];
+      assign result[2*k] = a ^ b ^ c;
+      assign result[2*k+1] = ((a & b) | (a & c) | (b & c)) << 1;
     end
 
     for (genvar k = 0; k < COUNT % 3; k++) begin : pass
-      assign level[l+1][2*ADDERS+k] = level[l][3*ADDERS+k];
-    end
-
-    for (genvar k = 2 * ADDERS + COUNT % 3; k < ROWS; k++) begin : unused
-      assign level[l+1][k] = '0;
+      assign result[2*ADDERS+k] = source[3*ADDERS+k];
     end
   end
 
-  assign sum = level[LEVELS][0];
-  assign carry = level[LEVELS][1];
+  assign sum = reduce[LEVELS-1].result[0];
+  assign carry = reduce[LEVELS-1].result[1];
 
 endmodule

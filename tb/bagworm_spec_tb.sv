@@ -1114,6 +1114,7 @@ module bagworm_spec_tb;
                        refused ? "refused" : "performed", reading));
     end
     wait_for_spectra(0, 5, 10 * FRAME_CYCLES);
+    @(negedge hclk);
     for (int e = 0; e < ENGINES; e++)
       if (dropped[0][e] == 0)
         fail($sformatf("engine %0d dropped nothing during a hold-off of %0d cycles", e, hold_to[0] - hold_from[0]));
