@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q -w "Latch inferred for signal .*_lcu_han_carlson" -l
 COMMON_TCL := flow/platform.tcl flow/common.tcl
 
-.PHONY: FORCE platform ci ci-flow ci-early pictures engine-cells top-cells
+.PHONY: FORCE platform ci mutants pictures engine-cells top-cells
 
 platform: build/platform/unpacked
 build/platform/unpacked: scripts/unpack_platform.sh
@@ -39,12 +39,13 @@ $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
 $(1)_LEVEL_TCL := $$(wildcard flow/$(2)/*.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-picture $(1)-checks
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
 $(1)-scan: $$($(1)_DIR)/4_scan.odb
 $(1)-place: $$($(1)_DIR)/5_place.odb
+$(1)-groute: $$($(1)_DIR)/6_groute.odb
 
 $$($(1)_DIR)/stamps/synth: FORCE
 	@$(STAMP) $$@ flow/synth.tcl flow/abc_delay.script flow/platform.tcl $$(wildcard flow/$(2)/synth_settings.tcl) $(3) \
@@ -77,6 +78,14 @@ $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/stamps/scan FORCE
 	@$(STAMP) $$@ $$< flow/place.tcl flow/stitch.tcl
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/stamps/place $$($(1)_DIR)/4_scan.odb
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/logs/place.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/place.log; false)
+
+# Global route only judges the floorplan: overflow is reported in groute.txt, not fatal.
+$$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/stamps/place FORCE
+	@$(STAMP) $$@ $$< flow/groute.tcl
+$$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute $$($(1)_DIR)/5_place.odb
+	$$($(1)_ENV) $(OPENROAD) flow/groute.tcl > $$($(1)_DIR)/logs/groute.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/groute.log; false)
+	mkdir -p runs/pictures
+	cp $$($(1)_DIR)/reports/$(2)_congestion.png runs/pictures/
 
 # The timer reports an SDC pattern that matches nothing only as a warning while reading.
 $(1)-checks: $$($(1)_DIR)/5_place.odb
@@ -126,13 +135,30 @@ $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef: $(BUILD)/$(ENGINE)/stamps/abstract $(
 	done
 
 # CI
-# The engine through placement, held to its constraints, macros, supplies and floorplan
-# targets, then the early sign-off of both levels.
-ci: ci-flow ci-early
-ci-flow: engine-checks
-ci-early: $(BUILD)/$(ENGINE)/5_place.odb $(BUILD)/$(TOP)/1_synth.v
-	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/5_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v
+# Benches and the model, the engine through placement with its checks, the early sign-off
+# of both levels, then the four-state simulations. The first failure stops the run.
+CI_MUTANTS ?= 0
+SIGNOFF := signoff run -j $(THREADS)
+SIGNOFF_OUT := $(BUILD)/signoff
+
+ci:
+	$(SIGNOFF) signoff/$(ENGINE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_engine_bench
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
+ifeq ($(CI_MUTANTS),1)
+	$(MAKE) mutants
+endif
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	$(MAKE) engine-checks engine-abstract
+	$(SIGNOFF) signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/5_place.odb --out $(SIGNOFF_OUT)/ci_engine_early
+	$(MAKE) top-synth
+	$(SIGNOFF) signoff/$(TOP).toml -D engine_views=$(BUILD)/$(ENGINE)/abstract \
+	  --early $(BUILD)/$(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
+	checks/fourstate/run.sh $(ENGINE) rtl
+	checks/fourstate/run.sh $(TOP) rtl
+
+mutants:
+	$(SIGNOFF) signoff/$(ENGINE).toml --only mutants --out $(SIGNOFF_OUT)/mutants_engine
+	$(SIGNOFF) signoff/$(TOP).toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
 
 pictures: engine-picture top-picture
 

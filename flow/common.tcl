@@ -328,6 +328,39 @@ proc port_registers {} {
   return [lsort -unique $found]
 }
 
+# The register behind a block pin, on the pin's net or past one repeater, among the
+# instances whose names match a pattern.
+proc pin_register {iterm pattern} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  set frontier [list $net]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next_frontier {}
+    foreach current $frontier {
+      foreach other [$current getITerms] {
+        set inst [$other getInst]
+        if {$inst eq [$iterm getInst]} {
+          continue
+        }
+        if {[is_flop $inst] && [[$other getMTerm] getName] in {D QN} && [string match $pattern [$inst getName]]} {
+          return $inst
+        }
+        if {[is_repeater $inst]} {
+          if {[$other isInputSignal]} {
+            lappend next_frontier [output_net $inst]
+          } else {
+            lappend next_frontier [[$inst findITerm A] getNet]
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return NULL
+}
+
 proc place_in_region {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -341,6 +374,19 @@ proc place_in_region {name box insts} {
     $group addInst $inst
   }
   return [llength $insts]
+}
+
+# Cells that the floorplan held in place, other than taps, are freed for legalization.
+proc release_held_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 proc release_regions {} {

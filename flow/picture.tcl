@@ -14,6 +14,14 @@ if {![info exists ::picture_file]} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1200.0}] $::picture_file
+  set box [[ord::get_db_block] getBBox]
+  set longest [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+  set resolution [expr {$longest / 800.0}]
+  # Where a row is thinner than a pixel the cells are not drawn, so their density is.
+  if {$resolution > [microns [[site_master $site_name] getHeight]]} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_heatmap Placement rebuild
+  }
+  save_image -resolution $resolution $::picture_file
 }

@@ -73,16 +73,34 @@ proc nearest_index {chain point} {
   return $best
 }
 
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flop nearest to a point, other than those that match a pattern, and the list without it.
+proc take_nearest {flops point {pattern ""}} {
+  set candidates {}
+  foreach flop $flops {
+    if {![string match $pattern [$flop getName]]} {
+      lappend candidates $flop
+    }
+  }
+  set flop [lindex $candidates [nearest_index $candidates $point]]
+  set index [lsearch -exact $flops $flop]
+  return [list $flop [lreplace $flops $index $index]]
+}
+
 proc iterm_center {block inst_name pin} {
   set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The flop nearest to where the chain enters takes its first place, and the flop nearest to
-# where it leaves its last, since these port paths have only part of the cycle in functional
-# mode. A chain that goes on into hardened blocks leaves toward the first block's pin.
-proc anchor_chain_ends {block chain index exit_point} {
-  set first [nearest_index $chain [pin_center $block "scan_in\[$index\]"]]
+# The flop nearest to where a run of flops enters takes its first place, and the flop nearest
+# to where it leaves its last. Port paths have only part of the cycle in functional mode, and
+# the paths to and from a hardened block's pins run along the spine.
+proc anchor_chain_ends {chain entry_point exit_point} {
+  set first [nearest_index $chain $entry_point]
   set chain [linsert [lreplace $chain $first $first] 0 [lindex $chain $first]]
   set rest [lrange $chain 1 end]
   set last [nearest_index $rest $exit_point]

@@ -10,7 +10,9 @@ set row_pitch [microns [[site_master $site_name] getHeight]]
 set engine_pitch [expr {ceil(($engine_height + $engine_row_gap) / $row_pitch) * $row_pitch}]
 set south_band [expr {ceil($south_band / $row_pitch) * $row_pitch}]
 set core_width [expr {ceil((2 * $engine_width + $spine_width) / $site_width) * $site_width}]
-set core_height [expr {ceil(($south_band + 3 * $engine_pitch + $engine_height) / $row_pitch) * $row_pitch}]
+# place_macro lifts each engine onto a routing track of its pins, so one row above the last
+# engine row keeps it inside the core.
+set core_height [expr {ceil(($south_band + 3 * $engine_pitch + $engine_height) / $row_pitch + 1) * $row_pitch}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + $core_margin + $top_margin}]
 initialize_floorplan -site $site_name \
@@ -38,19 +40,6 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
 
-# STATIONS
-# Each station's registers stay in the spine beside the pins of its engine.
-for {set slot 0} {$slot < 8} {incr slot} {
-  set box [[$block findInst u_engine$slot] getBBox]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string match "u_station$slot.*" [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  place_in_region station$slot [list $spine_x0 [microns [$box yMin]] $spine_x1 [microns [$box yMax]]] $members
-}
-
 # PINS
 set tracks [free_tracks $pin_layer [expr {$core_x0 + 1.0}] [expr {$core_x1 - 1.0}] $strap5 $core_x0]
 spread_pins $pin_order $tracks $pin_layer $pin_edge $pin_length
@@ -59,6 +48,63 @@ spread_pins $pin_order $tracks $pin_layer $pin_edge $pin_length
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 set extra_taps [place_missing_taps $tap_cell $tap_distance]
 puts "Taps placed by script: $extra_taps"
+
+# STATIONS
+# Each station register stands in the spine beside the engine pin that it drives or reads,
+# in the nearest free row, inside the row's end cap. Global placement holds them there, and
+# legalization and repair then move them with the other cells. The east column is aligned
+# for the wider scan flop that replaces each register.
+set dbu [$block getDbUnitsPerMicron]
+set site_step [[site_master $site_name] getWidth]
+set row_step [[site_master $site_name] getHeight]
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set spine_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= round($spine_x0 * $dbu) && [$box xMax] <= round($spine_x1 * $dbu)} {
+    dict set spine_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+}
+set held 0
+for {set slot 0} {$slot < 8} {incr slot} {
+  set engine [$block findInst u_engine$slot]
+  set taken [dict create]
+  foreach iterm [$engine getITerms] {
+    set register [pin_register $iterm "u_station$slot.*"]
+    if {$register eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_row [expr {round((([$pin yMin] + [$pin yMax]) / 2.0 - [$core yMin]) / $row_step - 0.5)}]
+    for {set step 0} {$step < 400} {incr step} {
+      set index [expr {$pin_row + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+      set y [expr {[$core yMin] + $index * $row_step}]
+      if {[dict exists $spine_rows $y] && ![dict exists $taken $y]} {
+        break
+      }
+    }
+    if {$step == 400} {
+      error "no spine row is free beside pin [[$iterm getMTerm] getName] of u_engine$slot"
+    }
+    dict set taken $y 1
+    lassign [dict get $spine_rows $y] row_x0 row_x1 orient
+    if {$slot < 4} {
+      set x [expr {$row_x0 + $tap_width}]
+    } else {
+      set master [$register getMaster]
+      set twin [[ord::get_db] findMaster [regsub {^DFFHQN} [$master getName] SDFH]]
+      if {$twin ne "NULL"} {
+        set master $twin
+      }
+      set x [expr {$row_x0 + (($row_x1 - $tap_width - [$master getWidth] - $row_x0) / $site_step) * $site_step}]
+    }
+    $register setOrient $orient
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "Station registers held beside their pins: $held"
 
 # SIZE REPORT
 set areas [netlist_areas]

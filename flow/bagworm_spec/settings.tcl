@@ -47,6 +47,7 @@ set strap9 {-width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0}
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25                      ;# share of each layer's tracks held back at global route
 
 # PLACEMENT
 set place_density 0.60
@@ -58,7 +59,7 @@ set placement_options {}
 # Chains per clock, numbered in this order.
 set scan_plan {clk 8 hclk 1}
 set synchronizer_first_stage *.meta_reg
-# Chain k of every engine follows the top's own part of chain k, up the west column and
+# Chain k of every engine stands in the middle of the top's chain k, up the west column and
 # down the east one.
 set scan_block_clock clk
 set scan_block_order {u_engine0 u_engine1 u_engine2 u_engine3 u_engine7 u_engine6 u_engine5 u_engine4}

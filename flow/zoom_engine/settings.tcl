@@ -45,6 +45,7 @@ set supply_pin_layers {M5 M6}
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustment 0.25                      ;# share of each layer's tracks held back at global route
 
 # PLACEMENT
 set place_density 0.60
