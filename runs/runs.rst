@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with the ``func`` constraints, ideal clocks with the
+SRAMs' typical-only views derated by 10% (so the SRAM paths are estimates).
+Hold is at ideal clocks before any hold repair. Overflow is the global
+router's total. No run has reached detailed routing, so there is no DRC count
+yet. Area is the placed standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - both
+     - synthesis at N = 512 and 1,024
+     -
+     -
+     -
+     -
+     -
+     - 3,412 (engine, N = 1,024)
+     - `FFT length <fft_length.rst>`_
+   * - P1
+     - ``zoom_engine``
+     - placement
+     - -54.5
+     - -361.3
+     -
+     -
+     -
+     - 4,030
+     - `Engine placement <engine_place.rst>`_
+   * - P2
+     - ``zoom_engine``
+     - placement
+     - 0 (+5.2)
+     - 0
+     - -9.0
+     -
+     -
+     - 3,733
+     - `Engine placement <engine_place.rst>`_
+   * - G1
+     - ``zoom_engine``
+     - global route
+     - 0
+     - 0
+     -
+     - 0
+     -
+     - 3,733
+     - `Engine placement <engine_place.rst>`_
+   * - P3
+     - ``bagworm_spec``
+     - placement (failed legalization)
+     - -26.5
+     -
+     -
+     -
+     -
+     -
+     - `Top placement <top_place.rst>`_
+   * - P4
+     - ``bagworm_spec``
+     - placement
+     - -15.1
+     - -21.6
+     - +11.5
+     -
+     -
+     - 5,393
+     - `Top placement <top_place.rst>`_
+   * - G2
+     - ``bagworm_spec``
+     - global route (3 iterations, trial)
+     -
+     -
+     -
+     - 29,945
+     -
+     - 5,393
+     - `Top placement <top_place.rst>`_
+
+Runs P2, G1, P4 and G2 were made from the tree of commit 532495e; S1, P1 and
+P3 from earlier trees of the same day, as their records say.
