@@ -135,9 +135,10 @@ $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef: $(BUILD)/$(ENGINE)/stamps/abstract $(
 	done
 
 # CI
-# Benches and the model, the engine through placement with its checks, the early sign-off
-# of both levels, then the four-state simulations. The first failure stops the run.
-CI_MUTANTS ?= 0
+# Benches and their mutants, the model, the engine through placement with its checks, the
+# early sign-off of both levels, the engine's scan shift and the four-state simulations. The
+# first failure stops the run.
+CI_MUTANTS ?= 1
 SIGNOFF := signoff run -j $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -153,6 +154,17 @@ endif
 	$(MAKE) top-synth
 	$(SIGNOFF) signoff/$(TOP).toml -D engine_views=$(BUILD)/$(ENGINE)/abstract \
 	  --early $(BUILD)/$(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
+	BUILD=$(BUILD) checks/scan_shift/run.sh $(ENGINE) $(BUILD)/$(ENGINE)/5_place.odb
+	checks/fourstate/run.sh $(ENGINE) rtl
+	checks/fourstate/run.sh $(TOP) rtl
+
+# OWN CHECKS
+.PHONY: scan-shift fourstate
+scan-shift: $(BUILD)/$(ENGINE)/5_place.odb $(BUILD)/$(TOP)/5_place.odb
+	BUILD=$(BUILD) checks/scan_shift/run.sh $(ENGINE) $(BUILD)/$(ENGINE)/5_place.odb
+	BUILD=$(BUILD) checks/scan_shift/run.sh $(TOP) $(BUILD)/$(TOP)/5_place.odb $(BUILD)/$(ENGINE)/5_place.odb
+
+fourstate:
 	checks/fourstate/run.sh $(ENGINE) rtl
 	checks/fourstate/run.sh $(TOP) rtl
 
