@@ -94,7 +94,8 @@
       "+test=resets_alone",
       "+test=resets_both +seed=5",
       "+test=registers",
-      "+test=clipped"
+      "+test=clipped",
+      "+test=saturation +core_period_ns=5"
     ]
   },
   "spec": "doc/spec.rst",

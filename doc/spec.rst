@@ -332,6 +332,16 @@ leaves 29% spare against the 15% required. The transform of frame f starts
 when the word that completes frame f has been written, and its detection
 ends before frame f+1 is complete.
 
+Spectrum latency
+~~~~~~~~~~~~~~~~
+
+With samples arriving one in 8 cycles, ``rdo_pending`` rises exactly 5,761
+cycles after the edge at which the engine input register takes the last
+sample of an integration's last frame (N = 1,024). The figure is the
+transform's schedule of 5,753 busy cycles plus the pipeline of detection,
+accumulation and the bank handover, and the engine bench holds every
+integration to it.
+
 Sample latency
 ~~~~~~~~~~~~~~
 

@@ -28,6 +28,7 @@ module bagworm_spec_tb;
   localparam int RESET_SETTLE = 8;       // rst_n port to the collector
   localparam int DROP_DRAIN = 3000;      // readout of eight held spectra after a hold-off
   localparam int COMPLETE_MAX = 7000;    // last sample of an integration to its bank passing to readout
+  localparam int IDLE_LIMIT = 40;        // a handover between engines leaves about 12 idle cycles, a GAIN access 8 more
 
   // REGISTER MAP
   localparam logic [15:0] REG_CHAN = 16'h0000;
@@ -137,6 +138,7 @@ module bagworm_spec_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("core_period_ns=%f", period_ns));
     host_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     stream_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     if (host_random == 0)
@@ -498,6 +500,45 @@ module bagworm_spec_tb;
         stall_seen = 1'b0;
       end
     end
+  end
+
+  // A spectrum of an integration that another engine has already sent was finished before the stream
+  // went idle, so the collector must not leave the stream idle while it waits.
+  int idle_cycles = 0;
+  int seq_offered = -1;
+  int seq_before_idle = -1;
+  int longest_wait = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || epoch < 0 || cycle < epoch_edge[epoch] + RESET_SETTLE) begin
+      idle_cycles = 0;
+      seq_offered = -1;
+      seq_before_idle = -1;
+    end else if (!m_axis_tvalid) begin
+      if (idle_cycles == 0)
+        seq_before_idle = seq_offered;
+      idle_cycles++;
+    end else begin
+      if (idle_cycles > 0 && int'(m_axis_tuser) <= seq_before_idle) begin
+        if (idle_cycles > longest_wait)
+          longest_wait = idle_cycles;
+        if (idle_cycles > IDLE_LIMIT)
+          fail($sformatf("stream idle for %0d cycles while engine %0d held integration %0d, which others had sent",
+                         idle_cycles, m_axis_tid, m_axis_tuser));
+      end
+      if (int'(m_axis_tuser) > seq_offered)
+        seq_offered = int'(m_axis_tuser);
+      idle_cycles = 0;
+    end
+  end
+
+  // AHB-Lite: the slave drives hreadyout high and hresp low in reset and in its first cycle out of it.
+  bit fabric_reset_edge = 1'b0;
+
+  always @(posedge hclk) begin
+    if (fabric_reset_edge && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("hreadyout %b and hresp %b after an edge with hresetn low", hreadyout, hresp));
+    fabric_reset_edge = !hresetn;
   end
 
   // GAIN TABLES
@@ -904,6 +945,61 @@ module bagworm_spec_tb;
     fail($sformatf("gain read of engine %0d word %0d refused 2000 times", engine, word));
   endtask
 
+  // Two GAIN writes with the second address phase in the first one's data phase, so that the second
+  // request meets the acknowledge of the first before it has fallen. Called at a falling edge of hclk.
+  task automatic gain_write_pair(input int engine, input int first_word, input logic [31:0] first_value,
+                                 input int second_word, input logic [31:0] second_value, output bit first_refused,
+                                 output bit second_refused);
+    int          word [2];
+    logic [31:0] value [2];
+    longint      issued [2];
+    longint      done [2];
+    bit          refused [2];
+    int          waits;
+    word[0] = first_word;
+    word[1] = second_word;
+    value[0] = first_value;
+    value[1] = second_value;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = gain_address(engine, word[0]);
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    hwdata = next_random(host_random);
+    while (other_slave_wait || !hreadyout)
+      @(negedge hclk);
+    for (int k = 0; k < 2; k++) begin
+      @(negedge hclk);
+      issued[k] = cycle;
+      ahb_issues++;
+      if (k == 0) begin
+        haddr = gain_address(engine, word[1]);
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        haddr = 16'(next_random(host_random));
+        hwrite = 1'b0;
+      end
+      hwdata = value[k];
+      waits = 0;
+      while (!hreadyout && waits <= ahb_wait_limit) begin
+        @(negedge hclk);
+        waits++;
+      end
+      if (waits > ahb_wait_limit)
+        fail($sformatf("pipelined GAIN write to engine %0d word %0d waits more than %0d cycles", engine, word[k], ahb_wait_limit));
+      done[k] = cycle;
+      refused[k] = hresp;
+    end
+    @(negedge hclk);
+    hwdata = next_random(host_random);
+    for (int k = 0; k < 2; k++)
+      if (!refused[k])
+        record_gain_write(engine, word[k], value[k], issued[k], done[k]);
+    first_refused = refused[0];
+    second_refused = refused[1];
+  endtask
+
   function automatic logic [31:0] random_gain_word();
     logic [15:0] low;
     logic [15:0] high;
@@ -1046,6 +1142,7 @@ module bagworm_spec_tb;
       @(posedge clk);
     $display("spectra: %0d checked, %0d past the model's frames, %0d packets cut by resets", checked_spectra, unchecked_spectra,
              aborted_packets);
+    $display("note: longest idle stream before a waiting spectrum: %0d cycles", longest_wait);
     if (checked_spectra == 0 && test_name != "registers" && test_name != "core_reset_gain")
       fail("no spectrum was checked");
     if (errors == 0)
@@ -1977,6 +2074,46 @@ module bagworm_spec_tb;
     wait_for_spectra(0, frames_available - 1, longint'(frames_available + 3) * FRAME_CYCLES);
   endtask
 
+  // Engine 2 on the strongest tone for seven frames, with gain 65535 on its bin, saturates the gained value.
+  // The run's plusargs slow the core clock below hclk, so that each GAIN request of a back-to-back pair
+  // is launched while the core still holds the acknowledge of the one before.
+  localparam int TONE_BIN = 356;
+
+  task automatic run_saturation();
+    settings_t set;
+    int applied;
+    int slot;
+    logic [31:0] value [2];
+    bit refused [2];
+
+    load_case("tones");
+    power_up();
+    wait_status_clear();
+    set = RESET_SETTINGS;
+    set.chan[11:8] = 4'd3;
+    set.shift[11:8] = 4'd2;
+    set.integ = 16'd6;
+    set.unity = 8'hFB;
+    commit_settings(set, applied);
+
+    // table written in back-to-back pairs, both halves of the tone's word at the largest gain
+    for (int w = 0; w < BEATS; w += 2) begin
+      for (int k = 0; k < 2; k++)
+        value[k] = (w + k == TONE_BIN / 2) ? 32'hFFFF_FFFF : random_gain_word();
+      gain_write_pair(2, w, value[0], w + 1, value[1], refused[0], refused[1]);
+      for (int k = 0; k < 2; k++)
+        if (refused[k])
+          gain_write_retry(2, w + k, value[k]);
+    end
+    $display("note: gain table of engine 2 written by cycle %0d", cycle - epoch_edge[0]);
+
+    wait_for_spectra(0, applied, longint'(integration_start(0, applied) + 9) * FRAME_CYCLES);
+    slot = accumulate(2, set, integration_start(0, applied));
+    if (gained(expected_bins[TONE_BIN], 16'hFFFF, 1'b0) != 32'hFFFF_FFFF)
+      fail($sformatf("bench: bin %0d of integration %0d holds %0d, too little to saturate its gain", TONE_BIN, applied,
+                     expected_bins[TONE_BIN]));
+  endtask
+
   task automatic run_clipped();
     settings_t set;
     logic [31:0] data;
@@ -2015,6 +2152,7 @@ module bagworm_spec_tb;
       "resets_both": run_resets_both();
       "registers": run_registers();
       "clipped": run_clipped();
+      "saturation": run_saturation();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -2022,7 +2160,8 @@ module bagworm_spec_tb;
 
   // WATCHDOG
   initial begin
-    #(real'(400_000) * 1.0);
+    #1;
+    #(real'(450_000) * period_ns);
     fail("watchdog");
     $finish;
   end

@@ -17,6 +17,7 @@ module zoom_engine_tb;
   localparam int READY_FREE = 6;       // free FIFO entries that the collector needs to keep ready high
   localparam int ROUND_TRIP = 5;       // beats that can still arrive after the ready register falls
   localparam int DONE_LIMIT = 8;       // cycles from a configuration request to its answer
+  localparam int PENDING_LATENCY = 5761; // cycles from the edge that takes a frame's last sample to rdo_pending
 
   // PORTS
   logic        clk = 1'b0;
@@ -198,6 +199,7 @@ module zoom_engine_tb;
   bit     stream_on = 1'b0;
   int     stream_phase = 0;
   longint stream_sample = 0;
+  longint frame_end_cycle = -1;     // edge at which the engine's input register takes a frame's last sample
 
   always @(posedge clk) begin
     int frame;
@@ -212,6 +214,8 @@ module zoom_engine_tb;
       smp_frame <= (index == 0);
       smp_integ <= first;
       cfg_unity <= first ? plan_unity[frame_integration[frame] % MAX_INTEGRATIONS] : 1'(next_random(stream_random));
+      if (index == N - 1)
+        frame_end_cycle = cycle + 1;
       stream_sample++;
     end else begin
       smp_valid <= 1'b0;
@@ -359,6 +363,28 @@ module zoom_engine_tb;
     end
     if (cfg_done === 1'b1 && !access_open && checks_on)
       fail("cfg_done without a request");
+  end
+
+  // RESET VALUES AND PENDING LATENCY
+  // The engine registers rst_n first, so its outputs hold their reset values from the second edge
+  // of a reset on. A bank passes to the readout only when its integration completes, so every rise
+  // of rdo_pending follows the last sample of a frame by the engine's fixed latency.
+  int     reset_edges = 0;
+  logic   pending_before = 1'b0;
+  longint pending_rises = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges >= 2 && {rdo_pending, rdo_valid, rdo_last, cfg_done, sts_overrun} !== 5'b0)
+      fail($sformatf("outputs not at their reset values in a reset: rdo_pending %b rdo_valid %b rdo_last %b cfg_done %b sts_overrun %b",
+                     rdo_pending, rdo_valid, rdo_last, cfg_done, sts_overrun));
+    if (rst_n && checks_on && rdo_pending === 1'b1 && pending_before === 1'b0) begin
+      pending_rises++;
+      if (cycle - frame_end_cycle != PENDING_LATENCY)
+        fail($sformatf("rdo_pending rose %0d cycles after the last sample of a frame, not %0d",
+                       cycle - frame_end_cycle, PENDING_LATENCY));
+    end
+    pending_before = rdo_pending;
+    reset_edges = rst_n ? 0 : reset_edges + 1;
   end
 
   // Every beat at the collector follows a cycle with ready high by one fixed latency. The candidates
