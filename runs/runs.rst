@@ -92,5 +92,8 @@ yet. Area is the placed standard-cell area without taps and macros.
      - 5,393
      - `Top placement <top_place.rst>`_
 
+The benches, coverage and mutants are recorded in
+`Benches, coverage and mutants <verification.rst>`_.
+
 Runs P2, G1, P4 and G2 were made from the tree of commit 532495e; S1, P1 and
 P3 from earlier trees of the same day, as their records say.

@@ -47,14 +47,15 @@ Closed in this state:
 - Specification, interface and design review (R1 to R14), the bit-true model
   with its tests, and generated test cases.
 - Full RTL of both levels. Benches of both levels pass under `signoff`
-  (`--only lock,design,bench`): ten top runs and nine engine runs.
-- Engine coverage 99.7% of lines and 99.5% of branches; engine mutants 29 of
-  30 and 17 of 20 caught.
+  (`--only lock,design,bench`): eleven top runs and nine engine runs.
+- Coverage: engine 99.7% of lines and 99.5% of branches, top 99.4% and 99.1%.
+  Mutants: engine 30 of 30 and 18 of 20 in control logic, top 30 of 30 and 16
+  of 20 (`runs/verification.rst` lists the survivors).
 - Both levels synthesized, floorplanned, with power grid and scan flops,
   placed and within 45 ps of the period at SS. `signoff run --early` passes at
   both levels.
-- Our own checks: the floorplan and scan check, the four-state check at both
-  levels.
+- Our own checks: the floorplan and scan check, the four-state check and the
+  scan shift simulation at both levels (`make fourstate scan-shift`).
 
 Open, in `signoff/pending` or below:
 
@@ -67,8 +68,9 @@ Open, in `signoff/pending` or below:
   placement target but not fixed.
 - The top's own logic is 31,863 cells against the estimate of 17,000; the
   coarse transform's rotators are most of it.
-- The scan shift simulation, flat timing, skew, latency, IR and hold-buffer
-  scripts of the hand-off are not all in place yet (see `checks/`).
+- The scripts for flat timing, skew and insertion, engine latency against its
+  budget, IR drop, hold-buffer area, utilization and channels after routing,
+  and the 4-cycle latency in the final netlist are not written yet.
 
 ## Layout of the repository
 
@@ -100,10 +102,12 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the benches of both levels under `signoff` (`--only lock,design,bench`),
-the model's tests, the engine flow through global placement with its
-constraint, macro, supply, floorplan and scan checks, `signoff run --early` at
-both levels, and the four-state check at both levels.
+It runs the benches of both levels under `signoff` (`--only lock,design,bench`)
+and their mutants, the model's tests, the engine flow through placement with
+its constraint, macro, supply, floorplan and scan checks, `signoff run --early`
+at both levels, the engine's scan shift simulation and the four-state check at
+both levels. It takes about 25 minutes on 4 threads from an empty build
+folder.
 
 Stages run one at a time with `make engine-synth`, `engine-floorplan`,
 `engine-pdn`, `engine-scan`, `engine-place` and the same with `top-`. A stage
