@@ -485,6 +485,9 @@ and the two rails are offset by 25 um, so neighbouring bumps stand 35.4 um
 apart. Each bump is a 16 um pad fed at three points along the M9 strap under
 it. For IR analysis the SRAMs take 1.5 mW (256x128) and 0.4 mW (256x32). The
 power estimate before layout is about 19 mW per engine and 170 mW for the
-block, about 1.0 W/mm2, on the typical-only SRAM views (an estimate). The
+block, about 1.0 W/mm2. It comes from a vectorless power report of the
+synthesized engine at the typical corner with an activity of 0.1 and no
+wires, plus the SRAM figures above, and rests on the typical-only SRAM views,
+so it is an estimate; the grid is designed for 1.5 W/mm2. The
 3% drop allowed per rail is shared out as 1% for the engine and 2% for the
 top, since their drops add.
