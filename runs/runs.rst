@@ -30,7 +30,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      -
      - 3,412 (engine, N = 1,024)
-     - `FFT length <fft_length.rst>`_
+     - FFT length
    * - P1
      - ``zoom_engine``
      - placement
@@ -40,7 +40,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      -
      - 4,030
-     - `Engine placement <engine_place.rst>`_
+     - Engine placement
    * - P2
      - ``zoom_engine``
      - placement
@@ -50,7 +50,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      -
      - 3,733
-     - `Engine placement <engine_place.rst>`_
+     - Engine placement
    * - G1
      - ``zoom_engine``
      - global route
@@ -60,7 +60,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      - 0
      -
      - 3,733
-     - `Engine placement <engine_place.rst>`_
+     - Engine placement
    * - P3
      - ``bagworm_spec``
      - placement (failed legalization)
@@ -70,7 +70,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      -
      -
-     - `Top placement <top_place.rst>`_
+     - Top placement
    * - P4
      - ``bagworm_spec``
      - placement
@@ -80,7 +80,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      -
      - 5,393
-     - `Top placement <top_place.rst>`_
+     - Top placement
    * - G2
      - ``bagworm_spec``
      - global route (3 iterations, trial)
@@ -90,10 +90,10 @@ yet. Area is the placed standard-cell area without taps and macros.
      - 29,945
      -
      - 5,393
-     - `Top placement <top_place.rst>`_
+     - Top placement
 
 The benches, coverage and mutants are recorded in
-`Benches, coverage and mutants <verification.rst>`_.
+Benches, coverage and mutants.
 
 Runs P2, G1, P4 and G2 were made from the tree of commit 532495e; S1, P1 and
 P3 from earlier trees of the same day, as their records say.

@@ -19,8 +19,8 @@ the full sign-off run come next.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (listed in `runs/runs.rst`),
-made from the tree of commit 532495e.
+Figures are from the runs named in the last column, which the table of runs in
+`runs/` lists, made from the tree of commit 532495e.
 Figures that depend on the SRAM timing rest on the kit's typical-only SRAM
 views and are estimates.
 
@@ -50,7 +50,7 @@ Closed in this state:
   (`--only lock,design,bench`): eleven top runs and nine engine runs.
 - Coverage: engine 99.7% of lines and 99.5% of branches, top 99.4% and 99.1%.
   Mutants: engine 30 of 30 and 18 of 20 in control logic, top 30 of 30 and 16
-  of 20 (`runs/verification.rst` lists the survivors).
+  of 20 (the run record *Benches, coverage and mutants* lists the survivors).
 - Both levels synthesized, floorplanned, with power grid and scan flops,
   placed and within 45 ps of the period at SS. `signoff run --early` passes at
   both levels.
