@@ -30,7 +30,7 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      -
      - 3,412 (engine, N = 1,024)
-     - FFT length
+     - FFT length at the first synthesis
    * - P1
      - ``zoom_engine``
      - placement
