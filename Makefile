@@ -39,13 +39,14 @@ $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
 $(1)_LEVEL_TCL := $$(wildcard flow/$(2)/*.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-picture $(1)-checks
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
 $(1)-scan: $$($(1)_DIR)/4_scan.odb
 $(1)-place: $$($(1)_DIR)/5_place.odb
 $(1)-groute: $$($(1)_DIR)/6_groute.odb
+$(1)-cts: $$($(1)_DIR)/6_cts.odb
 
 $$($(1)_DIR)/stamps/synth: FORCE
 	@$(STAMP) $$@ flow/synth.tcl flow/abc_delay.script flow/platform.tcl $$(wildcard flow/$(2)/synth_settings.tcl) $(3) \
@@ -86,6 +87,11 @@ $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute $$($(1)_DIR)/5_place.odb
 	$$($(1)_ENV) $(OPENROAD) flow/groute.tcl > $$($(1)_DIR)/logs/groute.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/groute.log; false)
 	mkdir -p runs/pictures
 	cp $$($(1)_DIR)/reports/$(2)_congestion.png runs/pictures/
+
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/stamps/place FORCE
+	@$(STAMP) $$@ $$< flow/cts.tcl
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/stamps/cts $$($(1)_DIR)/5_place.odb
+	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/logs/cts.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/cts.log; false)
 
 # The timer reports an SDC pattern that matches nothing only as a warning while reading.
 $(1)-checks: $$($(1)_DIR)/5_place.odb

@@ -4,7 +4,8 @@ Runs
 Each row is one flow run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with the ``func`` constraints, ideal clocks with the
 SRAMs' typical-only views derated by 10% (so the SRAM paths are estimates).
-Hold is at ideal clocks before any hold repair. Overflow is the global
+Hold is at ideal clocks before any hold repair, except in C1, where it is
+after the tree and its hold repair. Overflow is the global
 router's total. No run has reached detailed routing, so there is no DRC count
 yet. Area is the placed standard-cell area without taps and macros.
 
@@ -61,6 +62,16 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      - 3,733
      - Engine placement
+   * - C1
+     - ``zoom_engine``
+     - clock tree (first attempt)
+     - -20.0
+     - -39.1
+     - -88.6
+     -
+     -
+     - 4,134
+     - Engine clock tree, first attempt
    * - P3
      - ``bagworm_spec``
      - placement (failed legalization)
