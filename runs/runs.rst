@@ -102,9 +102,19 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      - 5,393
      - Top placement
+   * - G3
+     - ``bagworm_spec``
+     - global route (50 iterations)
+     - -2,713.8
+     - -919,324
+     -
+     - 6,844
+     -
+     - 5,393
+     - Top placement
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
 
-Runs P2, G1, P4 and G2 were made from the tree of commit 532495e; S1, P1 and
+Runs P2, G1, P4, G2 and G3 were made from the tree of commit 532495e; S1, P1 and
 P3 from earlier trees of the same day, as their records say.

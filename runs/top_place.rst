@@ -81,5 +81,23 @@ data all the way down the spine. Since the collector serves one engine at a
 time, the readout and configuration read buses can be shared per column
 (merged station by station in the spine), which cuts the spine's vertical
 wires by about three quarters. That change is the next architecture step and
-goes through the design review first. The full 50-iteration route was still
-running when this record was written.
+goes through the design review first.
+
+The full route of 50 iterations (G3, 1 h 13 min on 4 threads) ended with
+6,844 of overflow::
+
+    M2    788814   223532   28.34%   3 /  1 / 1178
+    M3    999606   281005   28.11%   1 / 11 / 3599
+    M4    750403   129608   17.27%   2 /  2 /  205
+    M5    727778   113788   15.63%   0 /  7 /  565
+    M6    461669    34283    7.43%   2 /  1 /  312
+    M7    470675    44206    9.39%   0 /  6 /  985
+    Total 4198945  826422   19.68%   8 / 28 / 6844
+
+With the detours that this forces, timing estimated from the global route
+falls to WNS -2,713.8 ps, on the collector FIFO's entries fed by the
+stations' readout buses (``u_collector.entries[*][3]``), and one overrun
+synchronizer input misses its crossing bound by 631 ps. The congestion map is
+``pictures/bagworm_spec_congestion.png``; the spine and the row gaps are full
+over their whole length. The top cannot go to detailed routing until the
+spine's wiring is cut.

@@ -33,7 +33,7 @@ views and are estimates.
 | Channels between engines | <= 12 um | 12 um spine, 6 um row gaps (floorplan) | P4 |
 | SLVT share | <= 35% | engine 30.4%, top 18.9% (placed) | P2, P4 |
 | Engine global route (R7) | no overflow | 0 | G1 |
-| Top global route (R10) | no overflow | 29,945 after 3 iterations: spine congestion | G2 |
+| Top global route (R10) | no overflow | 6,844 after 50 iterations: spine congestion, WNS -2.7 ns with the detours | G3 |
 | Core skew, insertion delay | <= 100 ps, <= 595 ps | not measured: no clock tree yet | |
 | Hold buffers | < 10% of cell area | not measured: no hold repair yet | |
 | Static IR drop | <= 3% per rail | not measured | |
@@ -61,9 +61,12 @@ Open, in `signoff/pending` or below:
 
 - Clock trees, hold repair, routing, GDS and the full sign-off run at both
   levels. No item of the full run is met yet.
-- The top's global route overflows in the spine (R10). The readout and
-  configuration read buses of the eight stations all run down the spine; the
-  next step shares them per column.
+- The top's global route overflows in the spine (R10): 6,844 after 50
+  iterations, and the detours cost 2.7 ns. The readout and configuration read
+  buses of the eight stations all run down the spine; the next step shares
+  them per column.
+- The engine's first clock tree (run C1) has twice the budgeted latency,
+  because of nested clock gates, and misses hold on its port inputs.
 - The two collector count paths from `m_axis_tready` (-15.1 ps) are within the
   placement target but not fixed.
 - The top's own logic is 31,863 cells against the estimate of 17,000; the
