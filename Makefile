@@ -37,7 +37,7 @@ $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
-$(1)_LEVEL_TCL := $$(wildcard flow/$(2)/*.tcl)
+$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl,$$(wildcard flow/$(2)/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -88,10 +88,12 @@ $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute $$($(1)_DIR)/5_place.odb
 	mkdir -p runs/pictures
 	cp $$($(1)_DIR)/reports/$(2)_congestion.png runs/pictures/
 
+# A level with a clock structure of its own (the top's trunk) has its own clock-tree script.
+$(1)_CTS_TCL := $$(firstword $$(wildcard flow/$(2)/cts.tcl) flow/cts.tcl)
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/stamps/place FORCE
-	@$(STAMP) $$@ $$< flow/cts.tcl
+	@$(STAMP) $$@ $$< $$($(1)_CTS_TCL)
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/stamps/cts $$($(1)_DIR)/5_place.odb
-	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/logs/cts.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/cts.log; false)
+	$$($(1)_ENV) $(OPENROAD) $$($(1)_CTS_TCL) > $$($(1)_DIR)/logs/cts.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/cts.log; false)
 
 # The timer reports an SDC pattern that matches nothing only as a warning while reading.
 $(1)-checks: $$($(1)_DIR)/5_place.odb

@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row below is a fault that they showed with a
 failing case, the change we made, and the test or run that covers it. Rows R1
 to R10 come from the first review and R11 to R14 from a second reading of the
-plan. Severity is *serious* where the spectra or the bus can be wrong or hang
+plan. R15 records a change of the architecture that the top's first global
+route called for, worked through the same way before its RTL was written. Severity is *serious* where the spectra or the bus can be wrong or hang
 and *minor* where a margin is lost.
 
 .. list-table::
@@ -152,3 +153,21 @@ and *minor* where a margin is lost.
        23,170 plus rounding.
      - model tests that assert the ranges on clipped full-scale tones; top
        bench run on the clipped case
+   * - R15
+     - R10's repeaters do not reach the count. Each of the eight stations
+       sends a 64-bit readout bus and a 32-bit read-data bus down the spine,
+       so the lower spine carries about 1,100 vertical wires. The top's global
+       route ended with 6,844 of overflow, and the detours cost 2.7 ns
+       (run G3). With the buses merged, the new hazard is two engines on one
+       bus in the same cycle, which would OR their beats.
+     - serious
+     - The stations of a column merge their registered readout data,
+       sequence number and last flag (masked by ``rdo_valid``) and their read
+       data (masked by ``cfg_done``) into one bus each, starting at the north
+       end, so one set of buses runs down each half of the spine. The
+       collector already serves one engine at a time and lowers ready only
+       after ``rdo_last`` has arrived, and one configuration access is
+       outstanding at most, so no two stations drive a bus in one cycle.
+     - collector assertion that ``rdo_valid`` is one-hot or zero; top bench
+       runs with random ``m_axis_tready`` and back-to-back packets; top global
+       route with no overflow

@@ -278,6 +278,15 @@ straight to a register, and every output comes straight from one. The
 station in the top adds one register each way, so each signal passes two
 registers between the engine's logic and the top's.
 
+The readout data, ``rdo_seq``, ``rdo_last`` and ``cfg_rdata`` do not reach
+the south band engine by engine. Each station masks its registered values
+with its registered ``rdo_valid`` (or ``cfg_done``) and ORs them into a bus
+that runs from the north end of its column to the south band, one for the
+west column and one for the east. The collector and the gain access logic
+read these two buses. This is correct only because the collector serves one
+engine at a time and at most one configuration access is outstanding. The
+engines themselves see no difference.
+
 .. list-table::
    :header-rows: 1
 

@@ -56,7 +56,8 @@ stalls.
    * - Station
      - top, one per engine
      - 1 sample per 8 cycles
-     - one pipeline register each way at the engine's pins in the spine
+     - one pipeline register each way at the engine's pins in the spine,
+       and the merge of the engine's read data into its column's buses
    * - Corner turn
      - engine
      - 1 sample per 8 cycles

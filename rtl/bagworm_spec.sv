@@ -97,12 +97,15 @@ module bagworm_spec (
 
   logic [7:0]        station_rdo_pending;
   logic [7:0]        station_rdo_valid;
-  logic [7:0]        station_rdo_last;
-  logic [7:0][63:0]  station_rdo_data;
-  logic [7:0][7:0]   station_rdo_seq;
   logic [7:0]        station_cfg_done;
   logic [7:0]        station_cfg_refused;
-  logic [7:0][31:0]  station_cfg_rdata;
+
+  // Column buses: entry k is the bus that leaves station k toward the south band. Stations 3
+  // and 7, at the north end of each column, start them.
+  logic [7:0]        column_rdo_last;
+  logic [7:0][63:0]  column_rdo_data;
+  logic [7:0][7:0]   column_rdo_seq;
+  logic [7:0][31:0]  column_cfg_rdata;
   logic [7:0]        station_sts_overrun;
 
   logic [7:0]        engine_rst_n;
@@ -161,13 +164,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[0]),
     .rdo_pending_out (station_rdo_pending[0]),
     .rdo_valid_out   (station_rdo_valid[0]),
-    .rdo_last_out    (station_rdo_last[0]),
-    .rdo_data_out    (station_rdo_data[0]),
-    .rdo_seq_out     (station_rdo_seq[0]),
     .cfg_done_out    (station_cfg_done[0]),
     .cfg_refused_out (station_cfg_refused[0]),
-    .cfg_rdata_out   (station_cfg_rdata[0]),
-    .sts_overrun_out (station_sts_overrun[0])
+    .sts_overrun_out (station_sts_overrun[0]),
+    .column_rdo_last_in   (column_rdo_last[1]),
+    .column_rdo_data_in   (column_rdo_data[1]),
+    .column_rdo_seq_in    (column_rdo_seq[1]),
+    .column_cfg_rdata_in  (column_cfg_rdata[1]),
+    .column_rdo_last_out  (column_rdo_last[0]),
+    .column_rdo_data_out  (column_rdo_data[0]),
+    .column_rdo_seq_out   (column_rdo_seq[0]),
+    .column_cfg_rdata_out (column_cfg_rdata[0])
   );
 
   station u_station1 (
@@ -205,13 +212,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[1]),
     .rdo_pending_out (station_rdo_pending[1]),
     .rdo_valid_out   (station_rdo_valid[1]),
-    .rdo_last_out    (station_rdo_last[1]),
-    .rdo_data_out    (station_rdo_data[1]),
-    .rdo_seq_out     (station_rdo_seq[1]),
     .cfg_done_out    (station_cfg_done[1]),
     .cfg_refused_out (station_cfg_refused[1]),
-    .cfg_rdata_out   (station_cfg_rdata[1]),
-    .sts_overrun_out (station_sts_overrun[1])
+    .sts_overrun_out (station_sts_overrun[1]),
+    .column_rdo_last_in   (column_rdo_last[2]),
+    .column_rdo_data_in   (column_rdo_data[2]),
+    .column_rdo_seq_in    (column_rdo_seq[2]),
+    .column_cfg_rdata_in  (column_cfg_rdata[2]),
+    .column_rdo_last_out  (column_rdo_last[1]),
+    .column_rdo_data_out  (column_rdo_data[1]),
+    .column_rdo_seq_out   (column_rdo_seq[1]),
+    .column_cfg_rdata_out (column_cfg_rdata[1])
   );
 
   station u_station2 (
@@ -249,13 +260,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[2]),
     .rdo_pending_out (station_rdo_pending[2]),
     .rdo_valid_out   (station_rdo_valid[2]),
-    .rdo_last_out    (station_rdo_last[2]),
-    .rdo_data_out    (station_rdo_data[2]),
-    .rdo_seq_out     (station_rdo_seq[2]),
     .cfg_done_out    (station_cfg_done[2]),
     .cfg_refused_out (station_cfg_refused[2]),
-    .cfg_rdata_out   (station_cfg_rdata[2]),
-    .sts_overrun_out (station_sts_overrun[2])
+    .sts_overrun_out (station_sts_overrun[2]),
+    .column_rdo_last_in   (column_rdo_last[3]),
+    .column_rdo_data_in   (column_rdo_data[3]),
+    .column_rdo_seq_in    (column_rdo_seq[3]),
+    .column_cfg_rdata_in  (column_cfg_rdata[3]),
+    .column_rdo_last_out  (column_rdo_last[2]),
+    .column_rdo_data_out  (column_rdo_data[2]),
+    .column_rdo_seq_out   (column_rdo_seq[2]),
+    .column_cfg_rdata_out (column_cfg_rdata[2])
   );
 
   station u_station3 (
@@ -293,13 +308,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[3]),
     .rdo_pending_out (station_rdo_pending[3]),
     .rdo_valid_out   (station_rdo_valid[3]),
-    .rdo_last_out    (station_rdo_last[3]),
-    .rdo_data_out    (station_rdo_data[3]),
-    .rdo_seq_out     (station_rdo_seq[3]),
     .cfg_done_out    (station_cfg_done[3]),
     .cfg_refused_out (station_cfg_refused[3]),
-    .cfg_rdata_out   (station_cfg_rdata[3]),
-    .sts_overrun_out (station_sts_overrun[3])
+    .sts_overrun_out (station_sts_overrun[3]),
+    .column_rdo_last_in   (1'b0),
+    .column_rdo_data_in   ('0),
+    .column_rdo_seq_in    ('0),
+    .column_cfg_rdata_in  ('0),
+    .column_rdo_last_out  (column_rdo_last[3]),
+    .column_rdo_data_out  (column_rdo_data[3]),
+    .column_rdo_seq_out   (column_rdo_seq[3]),
+    .column_cfg_rdata_out (column_cfg_rdata[3])
   );
 
   station u_station4 (
@@ -337,13 +356,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[4]),
     .rdo_pending_out (station_rdo_pending[4]),
     .rdo_valid_out   (station_rdo_valid[4]),
-    .rdo_last_out    (station_rdo_last[4]),
-    .rdo_data_out    (station_rdo_data[4]),
-    .rdo_seq_out     (station_rdo_seq[4]),
     .cfg_done_out    (station_cfg_done[4]),
     .cfg_refused_out (station_cfg_refused[4]),
-    .cfg_rdata_out   (station_cfg_rdata[4]),
-    .sts_overrun_out (station_sts_overrun[4])
+    .sts_overrun_out (station_sts_overrun[4]),
+    .column_rdo_last_in   (column_rdo_last[5]),
+    .column_rdo_data_in   (column_rdo_data[5]),
+    .column_rdo_seq_in    (column_rdo_seq[5]),
+    .column_cfg_rdata_in  (column_cfg_rdata[5]),
+    .column_rdo_last_out  (column_rdo_last[4]),
+    .column_rdo_data_out  (column_rdo_data[4]),
+    .column_rdo_seq_out   (column_rdo_seq[4]),
+    .column_cfg_rdata_out (column_cfg_rdata[4])
   );
 
   station u_station5 (
@@ -381,13 +404,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[5]),
     .rdo_pending_out (station_rdo_pending[5]),
     .rdo_valid_out   (station_rdo_valid[5]),
-    .rdo_last_out    (station_rdo_last[5]),
-    .rdo_data_out    (station_rdo_data[5]),
-    .rdo_seq_out     (station_rdo_seq[5]),
     .cfg_done_out    (station_cfg_done[5]),
     .cfg_refused_out (station_cfg_refused[5]),
-    .cfg_rdata_out   (station_cfg_rdata[5]),
-    .sts_overrun_out (station_sts_overrun[5])
+    .sts_overrun_out (station_sts_overrun[5]),
+    .column_rdo_last_in   (column_rdo_last[6]),
+    .column_rdo_data_in   (column_rdo_data[6]),
+    .column_rdo_seq_in    (column_rdo_seq[6]),
+    .column_cfg_rdata_in  (column_cfg_rdata[6]),
+    .column_rdo_last_out  (column_rdo_last[5]),
+    .column_rdo_data_out  (column_rdo_data[5]),
+    .column_rdo_seq_out   (column_rdo_seq[5]),
+    .column_cfg_rdata_out (column_cfg_rdata[5])
   );
 
   station u_station6 (
@@ -425,13 +452,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[6]),
     .rdo_pending_out (station_rdo_pending[6]),
     .rdo_valid_out   (station_rdo_valid[6]),
-    .rdo_last_out    (station_rdo_last[6]),
-    .rdo_data_out    (station_rdo_data[6]),
-    .rdo_seq_out     (station_rdo_seq[6]),
     .cfg_done_out    (station_cfg_done[6]),
     .cfg_refused_out (station_cfg_refused[6]),
-    .cfg_rdata_out   (station_cfg_rdata[6]),
-    .sts_overrun_out (station_sts_overrun[6])
+    .sts_overrun_out (station_sts_overrun[6]),
+    .column_rdo_last_in   (column_rdo_last[7]),
+    .column_rdo_data_in   (column_rdo_data[7]),
+    .column_rdo_seq_in    (column_rdo_seq[7]),
+    .column_cfg_rdata_in  (column_cfg_rdata[7]),
+    .column_rdo_last_out  (column_rdo_last[6]),
+    .column_rdo_data_out  (column_rdo_data[6]),
+    .column_rdo_seq_out   (column_rdo_seq[6]),
+    .column_cfg_rdata_out (column_cfg_rdata[6])
   );
 
   station u_station7 (
@@ -469,13 +500,17 @@ module bagworm_spec (
     .sts_overrun_in  (engine_sts_overrun[7]),
     .rdo_pending_out (station_rdo_pending[7]),
     .rdo_valid_out   (station_rdo_valid[7]),
-    .rdo_last_out    (station_rdo_last[7]),
-    .rdo_data_out    (station_rdo_data[7]),
-    .rdo_seq_out     (station_rdo_seq[7]),
     .cfg_done_out    (station_cfg_done[7]),
     .cfg_refused_out (station_cfg_refused[7]),
-    .cfg_rdata_out   (station_cfg_rdata[7]),
-    .sts_overrun_out (station_sts_overrun[7])
+    .sts_overrun_out (station_sts_overrun[7]),
+    .column_rdo_last_in   (1'b0),
+    .column_rdo_data_in   ('0),
+    .column_rdo_seq_in    ('0),
+    .column_cfg_rdata_in  ('0),
+    .column_rdo_last_out  (column_rdo_last[7]),
+    .column_rdo_data_out  (column_rdo_data[7]),
+    .column_rdo_seq_out   (column_rdo_seq[7]),
+    .column_cfg_rdata_out (column_cfg_rdata[7])
   );
 
   zoom_engine u_engine0 (
@@ -700,9 +735,9 @@ module bagworm_spec (
     .reset_n       (core_reset_n),
     .rdo_pending   (station_rdo_pending),
     .rdo_valid     (station_rdo_valid),
-    .rdo_last      (station_rdo_last),
-    .rdo_data      (station_rdo_data),
-    .rdo_seq       (station_rdo_seq),
+    .rdo_last      ({column_rdo_last[4], column_rdo_last[0]}),
+    .rdo_data      ({column_rdo_data[4], column_rdo_data[0]}),
+    .rdo_seq       ({column_rdo_seq[4], column_rdo_seq[0]}),
     .rdo_ready     (collector_rdo_ready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
@@ -878,7 +913,7 @@ module bagworm_spec (
     .cfg_wdata      (router_cfg_wdata),
     .cfg_done       (station_cfg_done),
     .cfg_refused    (station_cfg_refused),
-    .cfg_rdata      (station_cfg_rdata)
+    .cfg_rdata      ({column_cfg_rdata[4], column_cfg_rdata[0]})
   );
 
   // STATUS CROSSING

@@ -3,12 +3,12 @@ module collector (
   input  logic             clk,
   input  logic             reset_n,
 
-  // engines, through the stations
+  // engines, through the stations; the column buses carry only the valid engine's beat
   input  logic [7:0]       rdo_pending,
   input  logic [7:0]       rdo_valid,
-  input  logic [7:0]       rdo_last,
-  input  logic [7:0][63:0] rdo_data,
-  input  logic [7:0][7:0]  rdo_seq,
+  input  logic [1:0]       rdo_last,           // west, east column
+  input  logic [1:0][63:0] rdo_data,
+  input  logic [1:0][7:0]  rdo_seq,
   output logic [7:0]       rdo_ready,
 
   // stream
@@ -40,13 +40,13 @@ module collector (
 
   always_comb begin
     write = |rdo_valid;
-    incoming = '0;
+    incoming.id = '0;
     for (int e = 0; e < 8; e++) begin
       incoming.id = incoming.id | (3'(e) & {3{rdo_valid[e]}});
-      incoming.last = incoming.last | (rdo_last[e] & rdo_valid[e]);
-      incoming.seq = incoming.seq | (rdo_seq[e] & {8{rdo_valid[e]}});
-      incoming.data = incoming.data | (rdo_data[e] & {64{rdo_valid[e]}});
     end
+    incoming.last = rdo_last[0] | rdo_last[1];
+    incoming.seq = rdo_seq[0] | rdo_seq[1];
+    incoming.data = rdo_data[0] | rdo_data[1];
   end
 
   // SKID FIFO
@@ -58,9 +58,18 @@ module collector (
   logic [3:0]       count;
   logic             advance;
   logic             load;
+  logic             occupied;
+  logic [3:0]       count_if_ready;
+  logic [3:0]       count_if_held;
 
   assign advance = !m_axis_tvalid || m_axis_tready;
-  assign load = advance && (count != 4'd0);
+  assign occupied = count != 4'd0;
+  assign load = advance && occupied;
+
+  // Both next counts are formed ahead of m_axis_tready, which only selects between them. The
+  // port arrives 440 ps into the cycle and would otherwise pass the whole adder.
+  assign count_if_ready = count + 4'(write) - 4'(occupied);
+  assign count_if_held = count + 4'(write) - 4'(!m_axis_tvalid && occupied);
 
   always_ff @(posedge clk) begin
     if (write) begin
@@ -80,7 +89,7 @@ module collector (
       if (load) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count + 4'(write) - 4'(load);
+      count <= m_axis_tready ? count_if_ready : count_if_held;
     end
   end
 
@@ -133,7 +142,7 @@ module collector (
   logic       active_next;
   logic [2:0] current_next;
 
-  assign packet_end = active && rdo_valid[current] && rdo_last[current];
+  assign packet_end = active && rdo_valid[current] && incoming.last;
 
   // The lowest step with a pending engine wins; step 8 is the engine just served.
   always_comb begin
@@ -167,6 +176,14 @@ module collector (
       for (int e = 0; e < 8; e++) begin
         rdo_ready[e] <= active_next && (current_next == 3'(e)) && (count <= 4'(READY_LIMIT));
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ($onehot0(rdo_valid))
+        else $error("beats of two engines on the column buses in one cycle");
     end
   end
 

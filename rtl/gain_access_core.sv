@@ -20,7 +20,7 @@ module gain_access_core (
   output logic [31:0]     cfg_wdata,
   input  logic [7:0]      cfg_done,
   input  logic [7:0]      cfg_refused,
-  input  logic [7:0][31:0] cfg_rdata
+  input  logic [1:0][31:0] cfg_rdata          // west, east column; only the answering engine's
 );
 
   typedef enum logic [1:0] {
@@ -94,7 +94,7 @@ module gain_access_core (
   always_ff @(posedge clk) begin
     if (done) begin
       refused <= cfg_refused[engine];
-      rdata <= cfg_rdata[engine];
+      rdata <= cfg_rdata[0] | cfg_rdata[1];
     end
   end
 

@@ -1,4 +1,4 @@
-// Spine station: one register each way between the top and one engine.
+// Spine station: one register each way between the top and one engine, and its column's read buses.
 module station (
   input  logic        clk,
 
@@ -40,13 +40,19 @@ module station (
   input  logic        sts_overrun_in,
   output logic        rdo_pending_out,
   output logic        rdo_valid_out,
-  output logic        rdo_last_out,
-  output logic [63:0] rdo_data_out,
-  output logic [7:0]  rdo_seq_out,
   output logic        cfg_done_out,
   output logic        cfg_refused_out,
-  output logic [31:0] cfg_rdata_out,
-  output logic        sts_overrun_out
+  output logic        sts_overrun_out,
+
+  // column buses, from the station above and toward the south band
+  input  logic        column_rdo_last_in,
+  input  logic [63:0] column_rdo_data_in,
+  input  logic [7:0]  column_rdo_seq_in,
+  input  logic [31:0] column_cfg_rdata_in,
+  output logic        column_rdo_last_out,
+  output logic [63:0] column_rdo_data_out,
+  output logic [7:0]  column_rdo_seq_out,
+  output logic [31:0] column_cfg_rdata_out
 );
 
   // The data registers have no reset: a reset of the minimum length flushes them with the reset
@@ -72,16 +78,30 @@ module station (
   end
 
   // FROM THE ENGINE
+  logic        rdo_last;
+  logic [63:0] rdo_data;
+  logic [7:0]  rdo_seq;
+  logic [31:0] cfg_rdata;
+
   always_ff @(posedge clk) begin
     rdo_pending_out <= rdo_pending_in;
     rdo_valid_out <= rdo_valid_in;
-    rdo_last_out <= rdo_last_in;
-    rdo_data_out <= rdo_data_in;
-    rdo_seq_out <= rdo_seq_in;
+    rdo_last <= rdo_last_in;
+    rdo_data <= rdo_data_in;
+    rdo_seq <= rdo_seq_in;
     cfg_done_out <= cfg_done_in;
     cfg_refused_out <= cfg_refused_in;
-    cfg_rdata_out <= cfg_rdata_in;
+    cfg_rdata <= cfg_rdata_in;
     sts_overrun_out <= sts_overrun_in;
   end
+
+  // COLUMN BUSES
+  // The collector serves one engine at a time and one configuration access is outstanding at
+  // most, so each station ORs its masked values into the bus of its column. The merge stays
+  // after the register, so the register keeps its place beside the engine's pin.
+  assign column_rdo_last_out = column_rdo_last_in | (rdo_last & rdo_valid_out);
+  assign column_rdo_data_out = column_rdo_data_in | (rdo_data & {64{rdo_valid_out}});
+  assign column_rdo_seq_out = column_rdo_seq_in | (rdo_seq & {8{rdo_valid_out}});
+  assign column_cfg_rdata_out = column_cfg_rdata_in | (cfg_rdata & {32{cfg_done_out}});
 
 endmodule
