@@ -3,8 +3,12 @@ Benches, coverage and mutants
 
 The benches were written from the specification and the interface, apart from
 the RTL, and compare whole spectra with the reference model's per-frame
-power, applying accumulation and gains themselves. All figures below are from
-``signoff run --only bench,coverage,mutants`` on the tree of commit 0ec3912.
+power, applying accumulation and gains themselves. The engine's figures below
+are from ``signoff run --only bench,coverage,mutants`` on the tree of commit
+0ec3912, and no engine file has changed since. The top's figures are from the
+signoff runs ``verif_top2`` (``--only lock,design,bench,coverage``) and
+``verif_top_mut2`` (``--only mutants``) on commit 89f097a, which shares the
+read buses, with the top bench as it stands in this record.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,14 @@ power, applying accumulation and gains themselves. All figures below are from
      - 99.1%
      - 30 of 30 (limit 26)
      - 16 of 20 (limit 14)
-     - 5.9
+     - 6.4
+
+In both mutant runs of the top 2 more control mutants were proved to change
+no output. Before the bench change below, the same tree passed the runs
+``verif_top`` and ``verif_top_mut`` with the same coverage and mutant
+figures. The draw is the same in both, and its mutants in the changed station,
+collector and gain access logic were all caught, so the shared buses left no
+new survivor.
 
 Mutants that Yosys's reading did not simulate
 ---------------------------------------------
@@ -69,7 +80,7 @@ slow core clock), ``gain_multiplier.sv:47`` (the gain's saturation value) and
      - Every ``u_acc`` read then also writes a stale word to the same address,
        and each such word is written again before any later read, so no
        output changes.
-   * - ``collector.sv:142``, the index of the fourth round-robin step
+   * - ``collector.sv:151``, the index of the fourth round-robin step
      - The engines finish their integrations together, so the waiting engines
        always follow the one just served and the first step always wins.
    * - ``integrator.sv:220``, a GAIN read in ``access_busy``
@@ -79,12 +90,193 @@ slow core clock), ``gain_multiplier.sv:47`` (the gain's saturation value) and
      - Every frame end loads it again, and nothing reads it after a reset
        before the next frame end.
    * - ``readout.sv:49``, ``ready_seen_low`` stuck at 1
-     - Not reached at the top: a sweep of the hold-off release cycle by cycle
-       never started a packet on a stale ready. The engine bench's ``stale``
-       run covers the rule.
+     - At the top the engine then starts a readout on a stale ready, but
+       launches no beat on it (see *Shared read buses*). The engine bench's
+       ``stale`` run covers the rule.
 
 The first two change no output for any legal input. The others are weaknesses
 of the top bench that remain.
+
+Shared read buses
+-----------------
+
+Since commit 89f097a each station masks its registered readout data, sequence
+number and last flag with its ``rdo_valid``, and its read data with its
+``cfg_done``, and ORs them into one bus per spine column (the interface,
+section Engine ports). Two engines answering in one cycle would OR their beats,
+and the collector would also OR their engine numbers. This holds only while
+the collector serves one engine at a time and one gain access is outstanding.
+We checked which runs reach the moments where two readouts could meet and what
+would see them.
+
+- Every beat of a checked packet is compared with the model's spectrum, and
+  ``m_axis_tid``, ``m_axis_tuser`` and ``m_axis_tlast`` are checked beat by
+  beat, so ORed beats fail a run wherever they fall.
+- The collector asserts that at most one engine is valid in a cycle. Bench and
+  coverage runs keep the assertion. Mutant runs simulate the RTL without it,
+  and rely on the checks above.
+- All eight engines finish an integration in the same cycle, so at full rate
+  the collector serves them back to back while the others wait. The runs now
+  count these packet switches, a first beat within 40 cycles of another
+  engine's last beat with ``m_axis_tready`` high in between, and the workload
+  run fails with fewer than one round of them (7 switches, 6 within a column).
+- The ``registers`` run reads a gain word of every engine, in both columns,
+  and compares it with the value written.
+
+The switches that run ``verif_top2`` counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Switches at full rate
+     - Within a column
+     - Shortest gap (cycles)
+   * - ``workload``
+     - 42
+     - 36
+     - 13
+   * - ``stalls``
+     - 21
+     - 18
+     - 1
+   * - ``overrun``
+     - 30
+     - 24
+     - 13
+   * - ``gains``
+     - 42
+     - 36
+     - 13
+   * - ``retune``
+     - 70
+     - 60
+     - 13
+   * - ``resets_alone``
+     - 47
+     - 40
+     - 13
+   * - ``resets_both``
+     - 10
+     - 9
+     - 1
+   * - ``clipped``
+     - 28
+     - 24
+     - 13
+   * - ``saturation``
+     - 7
+     - 6
+     - 13
+   * - ``registers``, ``core_reset_gain``
+     - 0
+     - 0
+     -
+
+A gap of one cycle is a switch where the FIFO already held the next engine's
+first beats when the stream resumed.
+
+Scratch builds of the top bench with altered copies of the RTL, not kept,
+show the checks at work on the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Altered copy
+     - Workload run
+   * - station ORs its data into the bus without the mask
+     - fails at the first beat of the second packet and of every later one
+   * - collector waits 30 cycles more before it raises the next ready
+     - fails on a stream idle for 42 cycles before each waiting spectrum
+   * - collector waits 28 cycles more before it raises the next ready
+     - idle for 40 cycles, within the limit, and fails on 0 switches at full
+       rate
+
+The survivor ``readout.sv:49`` matters more with shared buses, since an engine
+that started a spectrum on a stale ready would put its beats beside the next
+engine's. A scratch run, with ``ready_seen_low`` forced high in a copy of the
+RTL, held the stream so that the end of engine 7's spectrum, the last of each
+round, moved by one cycle a round across the cycle at which its next bank
+became ready. Where it ended one cycle before, the engine did start its next
+readout on the stale ready. Its first launch comes about 7 cycles after a
+start, when the ready had fallen, so it launched nothing on the stale ready
+and waited for its turn. The only change at the ports was a gap of 6 cycles
+instead of 13 before that engine's next packet, which neither the interface
+nor the bench bounds. Such a run cannot tell the mutant from the design, so it
+is not in the bench.
+
+Sample latency in the netlists
+------------------------------
+
+The specification (section Sample latency) requires 4 cycles from the bin
+select output register to the corner-turn write of the sample that completes
+a word, in all eight engines. ``checks/sample_latency/run.sh TOP ENGINE``
+checks it in the netlists. It reads the top's and the engine's netlist (or a
+placed database, which openroad writes out first) into OpenSTA with the
+kit's typical Liberty, links the engine's netlist into all eight instances,
+and follows the sample paths register by register with ``get_fanout``.
+``make sample-latency`` runs it on the final netlists
+(``build/<design>/final/<design>.v``), and ``make sample-latency-selftest``
+runs it on ``tests/cases/sample_latency_bad``, where it must fail with the
+lines in ``expected.txt``.
+
+The check follows, for each engine e:
+
+- the 16 bin select output registers of bits 16e to 16e+15, found by name.
+  Synthesis names the register after the top's ``smp_data`` net, so both that
+  name and the bin select's own are taken, and all 128 must be found once.
+- every path from them through combinational cells, the station register, the
+  engine's ports, the input register and the word register to the ``wd_in``
+  pins of the ``fakeram_256x128`` named ``u_ct`` in that engine.
+- the registers on each path, the bin select register included. It fails
+  unless every path holds exactly 4, all 128 data pins of ``u_ct`` are
+  reached, and sample bit b reaches only bits b, b+16, ... of ``wd_in``.
+
+It also fails on a path into another engine's ``u_ct`` or into a control pin
+of ``u_ct``, a latch in a path, a chain of more than 16 registers or a loop, a
+missing file, and any warning or error from reading the netlists other than
+the kit's Liberty warning on output timing groups and the missing views of
+tap, filler and decap cells.
+
+It does not follow:
+
+- the scan inputs of the flops, which form the chains.
+- the write enable, chip enable and address of ``u_ct``. Their paths pass the
+  corner turn's position counter and so have no fixed register count. The
+  bound latency check covers their timing in RTL simulation.
+- clocks and enables. It counts registers, and does not check that they share
+  one clock edge or are enabled in the right cycle. The word register is on a
+  gated clock. A register that feeds its own input holds its value and adds no
+  path.
+- other loads of the sample path, which it lists as notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Result
+   * - placed databases of both levels (``5_place.odb``), built after commit
+       89f097a
+     - 4 registers on each of the 128 paths of every engine
+   * - the top's placed database and the engine's database after route and
+       ECO (``8_eco.odb``)
+     - 4 registers on each of the 128 paths of every engine
+   * - the top's placed database and the engine's final netlist
+     - 4 registers on each of the 128 paths of every engine
+   * - ``tests/cases/sample_latency_bad``
+     - fails as expected, with 4 registers on 120 paths of engine 5 and 5
+       registers on the 8 paths of bin select bit 89
+   * - final netlists of both levels
+     - not run, since the top's final netlist does not exist yet
+
+Bound latency check
+-------------------
+
+``tb/run_latency_check.sh`` binds a checker into the top's RTL and runs the
+workload. On commit 89f097a with the top bench of this record, and before the
+bench change as well, every engine wrote 900 completed words, each 4 cycles
+after bin select, and the run passed. It takes about seven minutes to build
+and is not in CI.
 
 Other weaknesses
 ----------------
@@ -96,5 +288,5 @@ Other weaknesses
   accesses in a short run. The clocks are asynchronous and the interface puts
   no bound on their ratio.
 - Accumulator saturation is reached only in the engine bench.
-- The bound latency check (``tb/run_latency_check.sh``) takes about ten
-  minutes to build and is not in CI.
+- The sample latency check has not run on the top's final netlist yet, and
+  it counts registers rather than cycles of the clock tree.

@@ -502,6 +502,41 @@ module bagworm_spec_tb;
     end
   end
 
+  // PACKET SWITCHES
+  // The stations OR the beats of a column's engines into one bus, so beats of two engines in one
+  // cycle would corrupt both packets, and the checker would find them. Such a fault would show first
+  // where one engine's spectrum follows another's at full rate, so the runs count those switches,
+  // each a first beat within IDLE_LIMIT cycles of another engine's last beat with m_axis_tready high
+  // in between.
+  int     full_rate_switches = 0;
+  int     column_switches = 0;                // both engines in one column, on one bus
+  int     shortest_switch = NONE;
+  longint switch_from_cycle = -1;
+  int     switch_from_engine = -1;
+  bit     switch_stalled = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || epoch < 0 || cycle < epoch_edge[epoch] + RESET_SETTLE) begin
+      switch_from_cycle = -1;
+    end else begin
+      if (!m_axis_tready)
+        switch_stalled = 1'b1;
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (switch_from_cycle >= 0 && int'(m_axis_tid) != switch_from_engine && !switch_stalled &&
+            cycle - switch_from_cycle <= IDLE_LIMIT) begin
+          full_rate_switches++;
+          if (int'(m_axis_tid) / 4 == switch_from_engine / 4)
+            column_switches++;
+          if (cycle - switch_from_cycle < shortest_switch)
+            shortest_switch = int'(cycle - switch_from_cycle);
+        end
+        switch_from_cycle = m_axis_tlast ? cycle : -1;
+        switch_from_engine = int'(m_axis_tid);
+        switch_stalled = 1'b0;
+      end
+    end
+  end
+
   // A spectrum of an integration that another engine has already sent was finished before the stream
   // went idle, so the collector must not leave the stream idle while it waits.
   int idle_cycles = 0;
@@ -1143,6 +1178,8 @@ module bagworm_spec_tb;
     $display("spectra: %0d checked, %0d past the model's frames, %0d packets cut by resets", checked_spectra, unchecked_spectra,
              aborted_packets);
     $display("note: longest idle stream before a waiting spectrum: %0d cycles", longest_wait);
+    $display("note: %0d packet switches between engines at full rate, %0d of them within a column, the shortest %0d cycles",
+             full_rate_switches, column_switches, full_rate_switches > 0 ? shortest_switch : 0);
     if (checked_spectra == 0 && test_name != "registers" && test_name != "core_reset_gain")
       fail("no spectrum was checked");
     if (errors == 0)
@@ -1176,6 +1213,9 @@ module bagworm_spec_tb;
     $display("FIGURE cycles %0d", cycle);
     if (2 * count != longint'(periods) * ENGINES * BINS)
       fail($sformatf("%0d fine channels in %0d integration periods, expected %0d", 2 * count, periods, periods * ENGINES * BINS));
+    if (full_rate_switches < ENGINES - 1 || column_switches < ENGINES - 2)
+      fail($sformatf("%0d packet switches between engines at full rate, %0d within a column, expected a round at least",
+                     full_rate_switches, column_switches));
   endtask
 
   task automatic run_stalls();
