@@ -37,7 +37,7 @@ $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
-$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl,$$(wildcard flow/$(2)/*.tcl))
+$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/final.tcl,$$(wildcard flow/$(2)/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -95,6 +95,43 @@ $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/stamps/place FORCE
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/stamps/cts $$($(1)_DIR)/5_place.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_CTS_TCL) > $$($(1)_DIR)/logs/cts.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/cts.log; false)
 
+# ROUTE, ECO AND FINAL
+.PHONY: $(1)-route $(1)-eco $(1)-final $(1)-route-picture
+$(1)-route: $$($(1)_DIR)/7_route.odb
+$(1)-eco: $$($(1)_DIR)/8_eco.odb
+$(1)-final: $$($(1)_DIR)/final/$(2).lef
+
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/stamps/cts FORCE
+	@$(STAMP) $$@ $$< flow/route.tcl
+$$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/6_cts.odb
+	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/route.log; false)
+
+# With no fault left on the routed database the ECO writes it unchanged.
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/stamps/route FORCE
+	@$(STAMP) $$@ $$< flow/eco.tcl
+$$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/stamps/eco $$($(1)_DIR)/7_route.odb
+	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/logs/eco.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/eco.log; false)
+
+# The top's final stage also streams the engines' layout, so it has a script of its own.
+$(1)_FINAL_TCL := $$(firstword $$(wildcard flow/$(2)/final.tcl) flow/final.tcl)
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/stamps/eco FORCE
+	@$(STAMP) $$@ $$< $$($(1)_FINAL_TCL) flow/stream.py
+$$($(1)_DIR)/9_final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/8_eco.odb
+	$$($(1)_ENV) $(OPENROAD) $$($(1)_FINAL_TCL) > $$($(1)_DIR)/logs/final.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/final.log; false)
+
+# Timing views are written one corner a session, from the final database.
+$$($(1)_DIR)/stamps/views: $$($(1)_DIR)/stamps/final FORCE
+	@$(STAMP) $$@ $$< flow/abstract.tcl
+$$($(1)_DIR)/final/$(2).lef: $$($(1)_DIR)/stamps/views $$($(1)_DIR)/9_final.odb
+	for corner in SS TT FF; do \
+	  $$($(1)_ENV) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+$(1)-route-picture: $$($(1)_DIR)/7_route.odb
+	$$($(1)_ENV) PICTURE_STAGE=7_route $(OPENROAD) flow/picture.tcl > $$($(1)_DIR)/logs/picture_route.log 2>&1
+	mkdir -p runs/pictures
+	cp $$($(1)_DIR)/reports/$(2)_route.png runs/pictures/
+
 # The timer reports an SDC pattern that matches nothing only as a warning while reading.
 $(1)-checks: $$($(1)_DIR)/5_place.odb
 	$$($(1)_ENV) $(OPENROAD) flow/checks.tcl > $$($(1)_DIR)/logs/checks.log 2>&1 || (grep FAIL $$($(1)_DIR)/logs/checks.log; false)
@@ -135,15 +172,25 @@ $(BUILD)/$(ENGINE)/abstract/$(ENGINE)_SS.lib: $(BUILD)/$(ENGINE)/abstract/$(ENGI
 
 .PHONY: engine-abstract
 engine-abstract: $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef
-$(BUILD)/$(ENGINE)/stamps/abstract: $(BUILD)/$(ENGINE)/stamps/place FORCE
+$(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef: $(BUILD)/$(ENGINE)/final/$(ENGINE).lef
+	mkdir -p $(@D)
+	cp $< $(foreach corner,SS TT FF,$(engine_DIR)/final/$(ENGINE)_$(corner).lib) $(@D)/
+
+# EARLY ENGINE VIEWS
+# From the placed engine, for CI's early run of the top.
+ENGINE_EARLY_VIEWS := $(BUILD)/$(ENGINE)/early_views
+.PHONY: engine-early-views
+engine-early-views: $(ENGINE_EARLY_VIEWS)/$(ENGINE).lef
+$(BUILD)/$(ENGINE)/stamps/early_views: $(BUILD)/$(ENGINE)/stamps/place FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl
-$(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef: $(BUILD)/$(ENGINE)/stamps/abstract $(BUILD)/$(ENGINE)/5_place.odb
+$(ENGINE_EARLY_VIEWS)/$(ENGINE).lef: $(BUILD)/$(ENGINE)/stamps/early_views $(BUILD)/$(ENGINE)/5_place.odb
 	for corner in SS TT FF; do \
-	  $(engine_ENV) CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(engine_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	  $(engine_ENV) CORNER=$$corner EARLY_VIEW_DIR=$(CURDIR)/$(ENGINE_EARLY_VIEWS) $(OPENROAD) flow/abstract.tcl \
+	    > $(engine_DIR)/logs/early_views_$$corner.log 2>&1 || exit 1; \
 	done
 
 # CI
-# Benches and their mutants, the model, the engine through placement with its checks, the
+# Benches with their coverage and mutants, the model, the engine through placement with its checks, the
 # early sign-off of both levels, the engine's scan shift and the four-state simulations. The
 # first failure stops the run.
 CI_MUTANTS ?= 1
@@ -151,16 +198,16 @@ SIGNOFF := signoff run -j $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci:
-	$(SIGNOFF) signoff/$(ENGINE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_engine_bench
-	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
+	$(SIGNOFF) signoff/$(ENGINE).toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_engine_bench
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_top_bench
 ifeq ($(CI_MUTANTS),1)
 	$(MAKE) mutants
 endif
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	$(MAKE) engine-checks engine-abstract
+	$(MAKE) engine-checks engine-early-views
 	$(SIGNOFF) signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/5_place.odb --out $(SIGNOFF_OUT)/ci_engine_early
 	$(MAKE) top-synth
-	$(SIGNOFF) signoff/$(TOP).toml -D engine_views=$(BUILD)/$(ENGINE)/abstract \
+	$(SIGNOFF) signoff/$(TOP).toml -D engine_views=$(ENGINE_EARLY_VIEWS) \
 	  --early $(BUILD)/$(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 	BUILD=$(BUILD) checks/scan_shift/run.sh $(ENGINE) $(BUILD)/$(ENGINE)/5_place.odb
 	checks/fourstate/run.sh $(ENGINE) rtl
@@ -183,3 +230,67 @@ mutants:
 pictures: engine-picture top-picture
 
 FORCE:
+
+# SAMPLE LATENCY
+# Until the final netlists exist, the placed databases can stand in:
+# make sample-latency LATENCY_TOP_NETLIST=build/bagworm_spec/5_place.odb LATENCY_ENGINE_NETLIST=build/zoom_engine/5_place.odb
+LATENCY_TOP_NETLIST ?= $(BUILD)/$(TOP)/final/$(TOP).v
+LATENCY_ENGINE_NETLIST ?= $(BUILD)/$(ENGINE)/final/$(ENGINE).v
+LATENCY_BAD_CASE := tests/cases/sample_latency_bad
+
+.PHONY: sample-latency sample-latency-selftest
+sample-latency: build/platform/unpacked
+	BUILD=$(BUILD) checks/sample_latency/run.sh $(LATENCY_TOP_NETLIST) $(LATENCY_ENGINE_NETLIST)
+
+sample-latency-selftest: build/platform/unpacked
+	mkdir -p $(BUILD)/sample_latency
+	BUILD=$(BUILD) checks/sample_latency/run.sh $(LATENCY_BAD_CASE)/$(TOP).v $(LATENCY_BAD_CASE)/$(ENGINE).v \
+	  > $(BUILD)/sample_latency/selftest.log 2>&1; test $$? = 1 || (cat $(BUILD)/sample_latency/selftest.log; false)
+	grep '^FAIL' $(BUILD)/sample_latency/selftest.log | diff $(LATENCY_BAD_CASE)/expected.txt -
+
+# OWN CHECKS
+# The targets that sign-off does not measure, on the final outputs. Every check runs and the
+# target fails at the end if any of them failed. The clock checks read the flat timing
+# sessions, and the IR check reads the whole sign-off runs of both levels.
+ENGINE_FINAL := $(BUILD)/$(ENGINE)/final
+TOP_FINAL := $(BUILD)/$(TOP)/final
+FLAT_SESSIONS ?= 2                     # flat timing sessions at a time, each several GB
+OWN_CHECKS_ENV := BUILD=$(BUILD) THREADS=$(FLAT_SESSIONS) \
+  TOP_NETLIST=$(TOP_FINAL)/$(TOP).v ENGINE_NETLIST=$(ENGINE_FINAL)/$(ENGINE).v \
+  TOP_SPEF=$(TOP_FINAL)/$(TOP)_CORNER.spef ENGINE_SPEF=$(ENGINE_FINAL)/$(ENGINE)_CORNER.spef \
+  TOP_LAYOUT=$(BUILD)/$(TOP)/9_final.odb ENGINE_LAYOUT=$(BUILD)/$(ENGINE)/9_final.odb \
+  ENGINE_RUN=$(SIGNOFF_OUT)/engine_full TOP_RUN=$(SIGNOFF_OUT)/top_full
+
+.PHONY: own-checks own-checks-selftest
+own-checks: build/platform/unpacked
+	@status=0; \
+	for check in flat_timing clock_skew clock_slew latency_budget utilization cell_mix ir_drop; do \
+	  echo "== $$check"; $(OWN_CHECKS_ENV) checks/$$check/run.sh || status=1; \
+	done; \
+	echo "== fourstate"; \
+	ENGINE_NETLIST=$(ENGINE_FINAL)/$(ENGINE).v checks/fourstate/run.sh $(ENGINE) netlist || status=1; \
+	TOP_NETLIST=$(TOP_FINAL)/$(TOP).v ENGINE_NETLIST=$(ENGINE_FINAL)/$(ENGINE).v \
+	  checks/fourstate/run.sh $(TOP) netlist netlist || status=1; \
+	echo "== scan_shift"; \
+	BUILD=$(BUILD) checks/scan_shift/run.sh $(ENGINE) $(BUILD)/$(ENGINE)/9_final.odb || status=1; \
+	BUILD=$(BUILD) checks/scan_shift/run.sh $(TOP) $(BUILD)/$(TOP)/9_final.odb $(BUILD)/$(ENGINE)/9_final.odb || status=1; \
+	exit $$status
+
+own-checks-selftest: build/platform/unpacked
+	@status=0; \
+	for check in flat_timing utilization ir_drop; do \
+	  BUILD=$(BUILD) checks/$$check/selftest.sh || status=1; \
+	done; \
+	exit $$status
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the whole sign-off of each, then the project's own
+# checks on the final outputs. Every part runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: engine-abstract top-final
+	@status=0; \
+	$(SIGNOFF) signoff/$(ENGINE).toml --out $(SIGNOFF_OUT)/engine_full || status=1; \
+	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/top_full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) sample-latency || status=1; \
+	exit $$status

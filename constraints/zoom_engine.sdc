@@ -43,14 +43,19 @@ set core [at_mean_arrival clk]
 # each boundary path and the top the rest, counted from the mean clock arrival.
 set outside [expr {$core_period - 150}]
 
+# Hold at the inputs is shared. The top delivers every input at least 30 ps after the mean
+# arrival (the station register's clock to Q and the hold delay that the top inserts), so
+# the engine's own hold cells need not fill the whole window, which its setup cannot spare.
+set top_hold_delay 30
+
 # reset and samples
 set sample_inputs [get_ports {rst_n smp_valid smp_frame smp_integ smp_data* cfg_unity}]
 set_input_delay {*}$core -max $outside $sample_inputs
-set_input_delay {*}$core -min 0 $sample_inputs
+set_input_delay {*}$core -min $top_hold_delay $sample_inputs
 
 # readout
 set_input_delay {*}$core -max $outside [get_ports rdo_ready]
-set_input_delay {*}$core -min 0 [get_ports rdo_ready]
+set_input_delay {*}$core -min $top_hold_delay [get_ports rdo_ready]
 set readout_outputs [get_ports {rdo_pending rdo_valid rdo_last rdo_data* rdo_seq*}]
 set_output_delay {*}$core -max $outside $readout_outputs
 set_output_delay {*}$core -min 0 $readout_outputs
@@ -58,13 +63,13 @@ set_output_delay {*}$core -min 0 $readout_outputs
 # configuration and status
 set config_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$core -max $outside $config_inputs
-set_input_delay {*}$core -min 0 $config_inputs
+set_input_delay {*}$core -min $top_hold_delay $config_inputs
 set config_outputs [get_ports {cfg_done cfg_refused cfg_rdata* sts_overrun}]
 set_output_delay {*}$core -max $outside $config_outputs
 set_output_delay {*}$core -min 0 $config_outputs
 
 # scan
 set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min $top_hold_delay [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $outside [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]

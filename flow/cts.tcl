@@ -42,17 +42,18 @@ foreach iterm $sram_clock_pins {
 }
 
 # CLOCK TREE
-# Clock gates nest two deep and the free registers are padded to match them, so the gates
-# take the fastest threshold voltage to keep the whole tree short.
+# The gates take the fastest threshold voltage, since every gated branch is one gate longer
+# than the free one.
 foreach gate [get_cells -filter "ref_name =~ ICG*_R"] {
   replace_cell $gate [regsub {_R$} [get_property $gate ref_name] _SL]
 }
 
-# The tree builder finds no layout for its dummy load cells here (CTS-0118), so it balances
-# without them.
+# The tree builder finds no layout for its dummy load cells here (CTS-0118). Its own
+# balancing pads the free registers with a chain of delay buffers as long as a gate and its
+# subtree, so it runs without insertion delay and the branches are balanced below.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -67,6 +68,132 @@ proc arrivals {pins} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# TRUNK
+# Without insertion delay the tree builder hangs the clock gates on leaves of the register
+# tree, so their branches come a whole subtree late. The root buffer moves toward the clock
+# pin, so that the port drives a short net, and every gate moves up onto the root's net.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set port_loads [[$clock_port getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "the clock port drives [llength $port_loads] pins, not the root alone"
+}
+set root [[lindex $port_loads 0] getInst]
+set root_net [output_net $root]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {[$core xMax] - [[$root getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}]
+$root setLocation $root_x [$pin_box yMin]
+
+proc gate_of {pin} {
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return $cell
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+set groups [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DFF* || ref_name =~ SDF*"] -filter "name == CLK"] {
+  set gate [gate_of $pin]
+  dict lappend groups [expr {$gate eq "" ? "free" : [get_full_name $gate]}] $pin
+}
+foreach name [dict keys $groups] {
+  if {$name ne "free"} {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+
+# Buffers left without loads go, up to the root.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+
+# BALANCE
+# Every group below the latest mean gets one more delay buffer at its input, a round at a
+# time, until each lies within half a buffer of it. The free registers' group takes its
+# buffers between the root's net and the first level of its tree.
+proc free_inputs {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+set balance_rounds 8
+set balance_tolerance 10.0                      ;# ps, about half a delay buffer
+set free_pad_cell BUFx12_ASAP7_75t_SL
+set gate_pad_cell BUFx2_ASAP7_75t_SL
+set free_heads [free_inputs $root_net]
+set balance_report {}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set means [dict create]
+  dict for {name pins} $groups {
+    dict set means $name [mean [arrivals $pins]]
+  }
+  # The target only falls: padding lightens the root's net and speeds every group, while a
+  # group that overshoots must not draw the others after it.
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set target [expr {$round == 0 ? $latest : min($target, $latest)}]
+  lappend balance_report "round $round target [format %.1f $target] [lmap {name value} $means {format %.1f $value}]"
+  set padded 0
+  dict for {name value} $means {
+    if {$value > $target - $balance_tolerance} {
+      continue
+    }
+    incr padded
+    if {$name eq "free"} {
+      lassign [$root getLocation] x y
+      insert_buffer -buffer_cell $free_pad_cell -load_pins $free_heads \
+        -location [list [expr {[microns $x] - 4.0}] [microns $y]] -buffer_name clock_free_pad -net_name clock_free_delay
+      set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $free_heads 0]] -filter "direction == output"]]
+      set free_heads [get_pins -of_objects $pad -filter "direction == input"]
+    } else {
+      lassign [[$block findInst $name] getLocation] x y
+      insert_buffer -buffer_cell $gate_pad_cell -load_pins [get_pins -of_objects [get_cells $name] -filter "name == CLK"] \
+        -location [list [microns $x] [expr {[microns $y] + 1.0}]] -buffer_name clock_gate_pad -net_name clock_gate_delay
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set handle [open $report_dir/cts_balance.txt w]
+puts $handle "Mean late clock arrival at SS (ps) of each group, free registers first, after each round of padding."
+puts $handle [join $balance_report "\n"]
+close $handle
+
 
 # Nets of the free register tree that an SRAM may join: the leaves that a clock buffer drives
 # with no clock gate ahead, and every net above them up to the root, with their drivers.
@@ -96,15 +223,14 @@ dict for {name tap} $taps {
     [get_property $driver arrival_max_rise]
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, so that the pin's 25 fF loads no
-# leaf. The buffer joins the net within reach whose arrival, with the buffer and the wire to
-# it, comes closest to the registers' mean, mostly two levels above the leaves.
+# Each SRAM gets two buffers of its own: one beside the driver of the tree net that it
+# joins, which takes the long wire off the tree, and one beside the clock pin, which drives
+# the pin's 25 fF. The pair joins the net within reach whose arrival, with both buffers and
+# the wire between them, comes closest to the registers' mean.
 set register_mean [mean [arrivals $flop_clock_pins]]
-set reach 100.0
-set wire_delay 0.3                              ;# ps a micron of M5
-set buffer_delay 55.0                           ;# with the pin's load, as measured
-set sram_buffer_cell BUFx4_ASAP7_75t_SL
-set block [ord::get_db_block]
+set reach 140.0
+set pair_delay 58.0                             ;# both buffers with the pin's load, as measured
+set long_wire_delay 0.4                         ;# ps a micron between the buffers, as measured
 set sram_leaves {}
 foreach iterm $sram_clock_pins {
   set box [$iterm getBBox]
@@ -112,7 +238,7 @@ foreach iterm $sram_clock_pins {
   foreach {net buffer arrival} $leaves {
     lassign [$buffer getLocation] x y
     set distance [microns [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]]
-    set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $register_mean)}]
+    set error [expr {abs($arrival + $pair_delay + $long_wire_delay * $distance - $register_mean)}]
     if {$distance > $reach} {
       set error [expr {$error + 1000.0 * $distance}]
     }
@@ -121,19 +247,30 @@ foreach iterm $sram_clock_pins {
       set best_error $error
       set chosen_distance $distance
       set chosen_arrival $arrival
+      set chosen_driver $buffer
     }
   }
 
   set sram [$iterm getInst]
   set name [lindex [split [$sram getName] .] 0]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer_cell] sram_clock_buffer_$name]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] sram_clock_tap_$name]
+  set tap_net [odb::dbNet_create $block sram_clock_long_$name]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $chosen
+  [$tap findITerm Y] connect $tap_net
+  lassign [$chosen_driver getLocation] x y
+  $tap setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+  $tap setPlacementStatus PLACED
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] sram_clock_buffer_$name]
   set net [odb::dbNet_create $block sram_clock_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # The buffer starts just outside the SRAM's pin edge and is legalized with the rest.
+  # The pin-side buffer starts just outside the SRAM's pin edge. Both are legalized with
+  # the rest.
   set outline [$sram getBBox]
   set step [expr {[$block getDbUnitsPerMicron] * 2}]
   if {[$box xCenter] - [$outline xMin] < [$outline xMax] - [$box xCenter]} {
@@ -154,12 +291,42 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
+
+# INPUT PATHS
+# An input that passes logic before its register can miss its share of the cycle where the
+# register sits early in the tree. Such a register gets delay buffers in front of its own
+# clock pin, as far as the port skew that sign-off allows.
+set port_skew_room 25.0                         ;# ps after the mean, inside sign-off's 30
+set skew_pads 0
+# The paths are read out first, since each inserted buffer invalidates them.
+set short_inputs {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 200 \
+  -endpoint_path_count 1 -slack_max 0] {
+  lappend short_inputs [get_property $path endpoint]
+}
+foreach data_pin $short_inputs {
+  set register [get_cells -of_objects $data_pin]
+  set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+  lassign [[sta::sta_to_db_inst $register] getLocation] x y
+  for {set i 0} {$i < 6} {incr i} {
+    set slack [get_property [lindex [find_timing_paths -to $data_pin -path_delay max -group_path_count 1] 0] slack]
+    if {$slack >= 0 || [get_property $clock_pin arrival_max_rise] > $register_mean + $port_skew_room} {
+      break
+    }
+    insert_buffer -buffer_cell $gate_pad_cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_skew_pad -net_name clock_skew_delay
+    estimate_parasitics -placement
+    incr skew_pads
+  }
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set placed [$inst getName] 1
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set hold_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $placed [$inst getName]]} {
@@ -211,6 +378,11 @@ report_to cts_timing.txt \
   {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 cell_summary cts_cells.txt
+set handle [open $report_dir/hold_buffers_cts.txt w]
+foreach inst $hold_buffers {
+  puts $handle [$inst getName]
+}
+close $handle
 set hold_area 0.0
 foreach inst $hold_buffers {
   set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
@@ -222,6 +394,7 @@ set handle [open $report_dir/cts_cells.txt a]
 puts $handle [format "%-12s %d" hold_buffers [llength $hold_buffers]]
 puts $handle [format "%-12s %.1f" hold_area_um2 $hold_area]
 puts $handle [format "%-12s %.1f" hold_area_pct [expr {100.0 * $hold_area / $cell_area}]]
+puts $handle [format "%-12s %d" skew_pads $skew_pads]
 close $handle
 report_to cts_area.txt {report_design_area}
 

@@ -53,7 +53,11 @@ opt -purge
 
 # Each enable that holds at least CLOCK_GATE_MIN flops gets an ICG. Its SE is tied low
 # here and joined to scan_en by the scan stage.
+# Flops behind a clock gate of the RTL keep their enable as a mux, so that no gate nests
+# under another and the tree stays one gate deep. The pass ignores a partial selection,
+# hence the enables are unmapped first.
 if {$::env(CLOCK_GATE_MIN) > 0} {
+  dffunmap -ce-only t:\$_*DFF*E* i:* %co1:+\[C\] %d
   clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
 }
 

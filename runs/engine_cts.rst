@@ -60,3 +60,191 @@ branch at the mean. The FF libraries of the kit also lack some XOR, XNOR and
 HA arcs that SS has (STA-1111), so hold at FF through those cells is partly
 untimed. The ``top-cts`` target exists only as the pattern of the level rules;
 the stage is written for the engine and stops at the top.
+
+One level of clock gating (C2)
+------------------------------
+
+Synthesis now gives a clock gate only to flops whose clock comes straight from
+a clock port. Flops behind one of the three RTL gates keep their enable as a
+mux, since ``clockgate`` ignores a partial selection and the enables are
+unmapped first (``dffunmap -ce-only``). The engine went from 40 gates to 12
+(the three of the RTL and nine from synthesis on 160 free flops), from 23,824
+to 27,737 cells and from 3,372 to 3,724 um2 at synthesis. The outline follows
+the area and grew from 108.81 to 112.86 um, and then to 183.00 x 109.89 um when
+the width was set for the top's aspect ratio (placement P11).
+
+With the stock tree on one gate level (C2, on the 178 um placement) the
+latency fell from 388 to 330 ps, but the spread stayed at 74 ps. The tree
+builder hung the gates on a macro tree of their own, three buffers deep, and
+padded the free registers with five delay buffers to match::
+
+    delaybuf_15_clk/Y   98.3   (clock port and driver: 60 ps)
+    ...
+    delaybuf_19_clk/Y  189.8
+    clkbuf_regs_0_clk/Y 211.6
+    load_source[0]_reg/CLK 380.8
+
+Scripted trunk and group balancing (C3)
+---------------------------------------
+
+The tree builder now runs with ``-no_insertion_delay``, which leaves the free
+registers unpadded and hangs the gates on leaves of the register tree. The
+script then moves the root buffer toward the clock pin (the port drove 17 fF
+over 68 um through its 48 ps driving cell), moves every gate onto the root's
+net and removes the buffers left without loads. Each group of registers (the
+free ones and each gate's) is then padded a delay buffer at a time until its
+mean lies within half a buffer of the latest group. On the P11 placement (C3)
+the mean latency fell to 245 ps, but the spread over flops stayed at 70 ps and
+the SRAM pins reached 322 ps, a spread of 95 ps over all sinks. C3 is the tree
+of the first routed engine, R1.
+
+Two faults showed in C3. The balancing measured arrivals before legalization,
+and legalizing the tree builder's buffers then moved a gated subtree by up to
+17 ps. The SRAM buffers stood at the pins, so the 17 fF of wire from a tree
+net to a far SRAM loaded that net and slowed the registers below it.
+
+Padding each leaf (C4, not kept)
+--------------------------------
+
+Padding every leaf buffer up to the leaves' upper decile (532 buffers) brought
+the spread over flops to 50 ps, but moved the mean to 275 ps, and the 5%
+derates on the longer latency cost the ``cfg_valid`` input path 48 ps of
+setup. We dropped it.
+
+Balancing on legal positions (C5) and input paths (C6)
+------------------------------------------------------
+
+Each balancing round now legalizes before it measures, the gate pads are the
+smaller BUFx2 (about 16 ps a step) and the tolerance is 10 ps. Each SRAM is
+driven by a pair of buffers: a BUFx12 beside the driver of the tree net that
+it joins takes the long wire off the tree, and a BUFx8 beside the pin drives
+its 25 fF. A single BUFx12 at the tree end, driving the wire and the pin
+together, reached ``u_pp0`` 122 ps after its tap, which is why the pair is
+used. The pair's delay was measured on five pins (58 ps and 0.4 ps a micron)
+and is used to pick the tap.
+
+After the first setup repair, C6 also gives each register that an input
+reaches through logic, and that still misses setup, delay buffers in front of
+its own clock pin, one at a time while its arrival stays within 25 ps after
+the mean (the plan allows 30 ps). Six such buffers went in, two each in front
+of ``u_integrator.access_valid_reg`` (whose ``cfg_valid`` path passes an AND
+gate), ``sample_valid_reg`` and ``reset_n_reg``. C6 is the tree of the
+flow (``make engine-cts``) and of runs R2 and R3. Balancing rounds from
+``cts_balance.txt`` (free registers first, then the transform gate)::
+
+    round 0 target 259.4 212.5 259.4 128.7 175.6 ... 221.6 230.8
+    round 1 target 243.3 203.6 236.4 149.4 181.6 ... 237.9 243.3
+    round 7 target 243.3 245.0 237.2 244.6 245.8 ... 238.5 244.0
+
+.. list-table:: Clock trees at SS, estimated from placement, SRAM delays from typical-only views
+   :header-rows: 1
+
+   * - Figure
+     - C1
+     - C2
+     - C3
+     - C4
+     - C5
+     - C6
+   * - flop latency min, max (ps)
+     - 362, 448
+     - 307, 381
+     - 227, 297
+     - 261, 311
+     - 228, 275
+     - 228, 275
+   * - mean (ps)
+     - 388
+     - 330
+     - 245
+     - 275
+     - 239
+     - 239
+   * - spread over flops (ps)
+     - 86
+     - 74
+     - 70
+     - 50
+     - 48
+     - 47
+   * - SRAM pins min, max (ps)
+     - 384, 432
+     - 323, 372
+     - 252, 322
+     - 254, 309
+     - 230, 272
+     - 230, 271
+   * - spread over all sinks (ps)
+     - 86
+     - 74
+     - 95
+     - 57
+     - 48
+     - 47
+   * - setup WNS after repair (ps)
+     - -20.0
+     - -9.4
+     - -8.3
+     - -48.5
+     - -22.8
+     - +3.4
+   * - worst hold after repair (ps)
+     - -88.6
+     - -94.1
+     - -19.5
+     - -13.0
+     - -12.4
+     - -12.4
+   * - hold buffers, share of cell area
+     - 3,564, 6.3%
+     - 3,110, 5.1%
+     - 2,522, 4.2%
+     - 2,288, 3.8%
+     - 2,116, 3.6%
+     - 2,119, 3.6%
+   * - SLVT share
+     - 28.6%
+     - 27.1%
+     - 27.6%
+     - 29.0%
+     - 28.1%
+     - 28.1%
+
+C2 ran on the 178 um placement, the others on P11. C4 and C5 ran outside the
+flow, from the script of the time. The port registers of C6 lie from 10 ps
+before to 23 ps after the mean. The worst hold that remains after the tree
+stage is on inputs (``rst_n``, ``scan_in``, ``cfg_wdata``) whose window is
+only about 40 ps wide at SS with 5% derates each way. Route and ECO repair
+those.
+
+On extracted parasitics the tree reads shorter than the placement estimate,
+which prices every clock wire as M5. Sign-off's figures for the routed R2
+(whole run on R2's files, see the run record Engine route, ECO and final):
+
+.. list-table:: Tree C6 on extracted parasitics (sign-off, R2)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - mean clock arrival at the registers, SS (``clock_latency_ns``)
+     - 201 ps
+     - about 200 ps (plan)
+   * - mean arrival, TT and FF
+     - 155 ps, 131 ps
+     -
+   * - skew (``clock_skew_ns``)
+     - 51 ps
+     - 40 ps (plan)
+   * - port registers from the mean (``port_skew_ns``)
+     - 38 ps
+     - 30 ps (plan), sign-off's ASAP7 limit passed
+   * - clock pin slew at TT (``clock_slew_ps``)
+     - 21 ps
+     - 60 ps
+
+Not reached: a spread of 40 ps, and port registers within 30 ps. The
+remaining spread is inside the tree builder's subtrees (up to 33 ps in the
+readout gate's) and in the free registers' tree, whose leaves lost their gate
+loads after it was built. With 201 ps in the engine the top keeps 394 ps of
+the 595 ps insertion limit.

@@ -3,8 +3,8 @@ design = "designs/zoom_engine.json"
 
 [files]
 synth = "build/zoom_engine/1_synth.v"
-odb = "build/zoom_engine/FLOW_PATH_UNSET/final.odb"
-gds = "build/zoom_engine/FLOW_PATH_UNSET/final.gds"
+odb = "build/zoom_engine/9_final.odb"
+gds = "build/zoom_engine/final/zoom_engine.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -23,6 +23,8 @@ sdc = ["constraints/zoom_engine_shift.sdc"]
 
 # PORT BUDGETS
 # The engine owns 150 ps of each boundary path, so the outside takes the period less 150 ps.
+# The top delivers every input at least 30 ps after the mean arrival, which covers part of
+# the engine's input hold.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"        # a station register in the spine
@@ -31,13 +33,13 @@ load_ff = 2
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7389]
+input_ns = [0.030, 0.7389]
 output_ns = [0.0, 0.7389]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.85]
+input_ns = [0.030, 9.85]
 output_ns = [0.0, 9.85]
 
 # SCAN

@@ -1,5 +1,8 @@
 # OUTLINE
-set die_width 178.0                             ;# the height follows from the synthesized area
+# The width is chosen so that the top, two columns of four engines around the 12 um spine
+# above the south band, comes out 1.3 high to 1 wide. The height follows from the
+# synthesized area at the target utilization.
+set die_width 183.0
 set core_margin 0.54
 
 # SIZING
@@ -46,6 +49,13 @@ set supply_pin_layers {M5 M6}
 set min_routing_layer M2
 set max_routing_layer M6
 set routing_adjustment 0.25                      ;# share of each layer's tracks held back at global route
+set min_clock_routing_layer M4                  ;# clock wires on the wider layers, as the tree was priced
+
+# REPAIR
+# Flat timing at the top reads hold inside the engine 4 to 6 ps worse than here, so hold is
+# repaired with a margin beyond the uncertainty.
+set setup_margin 10.0
+set hold_margin 10.0
 
 # PLACEMENT
 set place_density 0.60
