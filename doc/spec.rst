@@ -134,7 +134,7 @@ a 16-bit signed value::
     y_j[n] = rnd(x[16j + n] * w[n], 9)
 
 which equals the 8-bit sample shifted left by 7 and scaled by the window, so
-|y| <= 16,384.
+the magnitude of y is at most 16,384.
 
 Radix-2 transform
 ~~~~~~~~~~~~~~~~~
@@ -387,18 +387,25 @@ that do not fit over the macros on M5 and M6.
 The outline is sized from the synthesized cell area times 1.15, for the clock
 tree and repair, plus about five hold buffers on each SRAM input, at 53%
 utilization of cells, taps and macros over the core. With the plan's 3,329 um2
-of synthesized cells this gives about 178 x 106 um (18,868 um2), and 106 um
-leaves 11 um above and below the macro row. The figure is checked again
-after the first route.
+of synthesized cells this gave about 178 x 106 um (18,868 um2). With one level
+of clock gating the engine synthesizes to 3,724 um2, since the enables under
+the RTL's gates become muxes, and the width is chosen for the top's aspect
+ratio below. The frozen outline is 183.00 x 109.89 um (20,110 um2), which
+leaves about 13 um above and below the macro row. The routed engine fills
+52.6% of its core (run R4).
 
 Top outline
 ~~~~~~~~~~~
 
-Four engine rows of 106 um with three gaps of about 6 um take 442 um, and the
-south band about 35 um, which with margins gives a height of about 481 um.
-Two engines of 178 um and the 12 um spine give a width of about 370 um, and
-481 / 370 = 1.3. The channels between engines are the spine (12 um) and the
-row gaps (6 um), both within the specification's 12 um.
+Four engine rows of 109.89 um with three gaps of 6.21 um (the gap rounded to
+whole rows of 0.27 um) take 458.2 um, and the south band 35.1 um, which with
+the margins gives a height of 495.72 um. Two engines of 183 um and the 12 um
+spine give a core width of 378 um and a die width of 380.16 um. The outline at
+RTL freeze is therefore 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide.
+The engine's width of 183 um is the one at which its height, set by 53%
+utilization, gives this aspect ratio. The channels between engines are the
+spine (12.000 um) and the row gaps (6.206 um), both within the
+specification's 12 um (measured on run R7).
 
 Over an engine the top routes only on M7, which is vertical. A spine wire
 that runs on M7 over the engines turns toward the spine in a row gap, on M2,
@@ -438,17 +445,17 @@ The fabric clock's tree is small and stays in the south band.
      - Plan
      - Limit
    * - root to every engine clock pin
-     - 200 ps, equal within 15 ps
+     - 270 ps, equal within 15 ps
      -
    * - engine pin to its registers and SRAM clock pins (the engine's budgeted
        latency)
-     - 200 ps, spread within 40 ps
+     - 240 ps, spread within 40 ps
      -
    * - top registers
      - same mean as the engines' registers, within 40 ps
      -
    * - insertion delay, any sink
-     - about 430 ps (207.5 + 220)
+     - about 530 ps (270 + 240 + 20)
      - 595 ps
    * - skew over all flops and SRAM clock pins, both levels
      - 80 ps (15 + 40, plus 25 for 5% variation on the unshared part)
@@ -459,6 +466,58 @@ must lie within 25 ps of it in every slot. That holds only if the top's last
 clock buffer gives the engine pin the slew of the ``BUFx2_ASAP7_75t_R`` that
 the engine's constraints assume, and if the engine's timing views are written
 without the clock port's driving cell.
+
+Engine budgets
+~~~~~~~~~~~~~~
+
+Each engine slot has a budget of its own, which the top's floorplan and clock
+tree read. The slots differ in place and orientation only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Instance
+     - Column, row from the south
+     - Orientation
+   * - 0 to 3
+     - ``u_engine0`` to ``u_engine3``
+     - west, 0 to 3
+     - R0
+   * - 4 to 7
+     - ``u_engine4`` to ``u_engine7``
+     - east, 0 to 3
+     - MY
+
+Every slot assumes the same clock and port figures, all at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - late clock arrival at the engine's ``clk`` pin, from the ``clk`` port
+     - 270 ps, all eight pins within 15 ps
+   * - driver of the engine's ``clk`` pin
+     - ``BUFx2_ASAP7_75t_SL`` beside the pin, whose slew is no worse than
+       that of the ``BUFx2_ASAP7_75t_R`` in the engine's constraints
+   * - engine latency, from its ``clk`` pin to its registers and SRAM clock
+       pins
+     - 240 ps mean, spread within 40 ps
+   * - mean arrival at the top's own core registers
+     - 510 ps (pin arrival plus engine latency), within 40 ps
+   * - engine's share of each boundary path
+     - 150 ps, from the mean arrival at its port registers
+   * - top's share, the engine's port delays
+     - 738.9 ps in ``func``, 9,850 ps in ``shift``, minimum 0
+
+The pin arrival is about the least that the 440 um from the ``clk`` pin to the
+farthest engine pin allows at SS: each buffer stage costs about 30 ps, and
+the trunk's buffers stand about 130 um apart, where wire and buffer delay are
+equal. The top's clock-tree stage pads its own registers to the pin arrival
+plus the engine latency and reports each engine pin's arrival beside its
+budget. It refuses engine views written before the engine's own tree, which
+count from an ideal clock at the engine's pin.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -471,9 +530,15 @@ arrival at its port registers, so its port delays are 738.9 ps (9,850 ps in
 setup; for an output, clock to Q and the output buffer. The top's 738.9 ps
 cover the station register's clock to Q, about 30 um of wire, setup, 25 ps of
 uncertainty and up to 40 ps of clock offset between station and engine.
-Minimum delays are 0 on both sides, so hold sets the limit at the boundary.
-Each level repairs its own hold, and the top inserts the hold delay on its
-side of the spine.
+Hold is shared at the engine's inputs. The top delivers every engine input at
+least 30 ps after the mean clock arrival at the engine's port registers (the
+station register's clock to Q and the hold delay that the top inserts on its
+side of the spine), and the engine repairs the rest of its input hold. The
+engine's window of 150 ps cannot hold both a hold delay from 0 ps at FF and
+setup at SS: with the whole hold on its side, the routed engine missed setup
+by 20.9 ps and hold by 7.2 ps on input ports only (run R3). At the outputs
+the minimum delay is 0, and the top repairs the hold at its station
+registers.
 
 Supply
 ~~~~~~

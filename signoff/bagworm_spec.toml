@@ -3,12 +3,12 @@ design = "design.json"
 
 # An early run can point this at other views of the engine (-D engine_views=...).
 [vars]
-engine_views = "build/zoom_engine/abstract"
+engine_views = "build/zoom_engine/final"
 
 [files]
 synth = "build/bagworm_spec/1_synth.v"
-odb = "build/bagworm_spec/FLOW_PATH_UNSET/final.odb"
-gds = "build/bagworm_spec/FLOW_PATH_UNSET/final.gds"
+odb = "build/bagworm_spec/9_final.odb"
+gds = "build/bagworm_spec/final/bagworm_spec.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -19,7 +19,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "zoom_engine"
 lef = "$engine_views/zoom_engine.lef"
-gds = "build/zoom_engine/FLOW_PATH_UNSET/final.gds"
+gds = "build/zoom_engine/final/zoom_engine.gds"
 lib = { slow = "$engine_views/zoom_engine_SS.lib", typical = "$engine_views/zoom_engine_TT.lib", fast = "$engine_views/zoom_engine_FF.lib" }
 
 # MODES
@@ -108,10 +108,28 @@ reason = "the gain answer is held while its acknowledge is high, and the applied
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement; scan_in is unread and scan_out tied low in the RTL"
+reason = "the chains are stitched after placement, through the engines; scan_in is unread and scan_out tied low in the RTL, where the engines' scan_in pins are tied low too"
+
+# SYNTHESIS
+# Yosys's memory_share joins the write ports of these arrays, each element written at a constant
+# index, into wide ports, and memory_map names the flops by the wide word: captured_high[e][b]
+# becomes captured_high[e/4][32*(e%4)+b]_reg. The new names fall on the RTL's names of other bits.
+[[retimed]]
+registers = ["u_channelizer.u_bin_select.captured_low", "u_channelizer.u_bin_select.captured_high",
+             "u_channelizer.u_bin_select.entries", "u_channelizer.u_bin_select.low_position",
+             "u_channelizer.u_bin_select.high_position",
+             "u_channelizer.u_coarse_fft.g_stage*.g_booth.u_rotator.digits_re",
+             "u_channelizer.u_coarse_fft.g_stage*.g_booth.u_rotator.digits_im"]
+reason = "synthesis packs four elements of each array into one word and renames every flop by that word, so the check pairs these bits with the wrong flops; the flops themselves are unchanged"
+
+# AHB-LITE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave accepts a transfer on htrans[1] alone, since IDLE and BUSY both mean no transfer and SEQ and NONSEQ are treated alike"
 
 # SUPPLY BUMPS
 # Each rail's bumps stand on a 50 um grid, the rails offset by 25 um in x and y, centred on

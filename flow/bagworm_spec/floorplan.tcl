@@ -9,7 +9,8 @@ set site_width [microns [[site_master $site_name] getWidth]]
 set row_pitch [microns [[site_master $site_name] getHeight]]
 set engine_pitch [expr {ceil(($engine_height + $engine_row_gap) / $row_pitch) * $row_pitch}]
 set south_band [expr {ceil($south_band / $row_pitch) * $row_pitch}]
-set core_width [expr {ceil((2 * $engine_width + $spine_width) / $site_width) * $site_width}]
+# Rounded down to whole sites, so that the spine stays within its width.
+set core_width [expr {floor((2 * $engine_width + $spine_width) / $site_width + 1e-6) * $site_width}]
 # place_macro lifts each engine onto a routing track of its pins, so one row above the last
 # engine row keeps it inside the core.
 set core_height [expr {ceil(($south_band + 3 * $engine_pitch + $engine_height) / $row_pitch + 1) * $row_pitch}]
@@ -29,14 +30,10 @@ set spine_x0 [expr {$core_x0 + $engine_width}]
 set spine_x1 [expr {$core_x1 - $engine_width}]
 
 # ENGINES
-for {set slot 0} {$slot < 8} {incr slot} {
-  set row [expr {$slot % 4}]
-  set y [expr {$core_y0 + $south_band + $row * $engine_pitch}]
-  if {$slot < 4} {
-    place_macro -macro_name u_engine$slot -location [list $core_x0 $y] -orientation R0
-  } else {
-    place_macro -macro_name u_engine$slot -location [list $spine_x1 $y] -orientation MY
-  }
+dict for {slot budget} $engine_budgets {
+  set x [expr {[dict get $budget column] eq "west" ? $core_x0 : $spine_x1}]
+  set y [expr {$core_y0 + $south_band + [dict get $budget row] * $engine_pitch}]
+  place_macro -macro_name [dict get $budget instance] -location [list $x $y] -orientation [dict get $budget orientation]
 }
 cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
 
@@ -105,6 +102,25 @@ for {set slot 0} {$slot < 8} {incr slot} {
   }
 }
 puts "Station registers held beside their pins: $held"
+
+# ROW GAPS
+# A cell in a row gap beside an engine reaches the south band only over the engines, where
+# the top has M7 alone. Global placement keeps cells out of the gaps, except in the spine,
+# while legalization may still put repair buffers there.
+set west_rows [lsort -integer -index 1 [lmap budget [dict values $engine_budgets] {
+  if {[dict get $budget column] ne "west"} continue
+  set box [[$block findInst [dict get $budget instance]] getBBox]
+  list [$box xMax] [$box yMin] [$box yMax]
+}]]
+set gaps 0
+for {set i 1} {$i < [llength $west_rows]} {incr i} {
+  lassign [lindex $west_rows [expr {$i - 1}]] x_west - lower_top
+  lassign [lindex $west_rows $i] - upper_bottom -
+  [odb::dbBlockage_create $block [$core xMin] $lower_top $x_west $upper_bottom] setSoft
+  [odb::dbBlockage_create $block [expr {round($spine_x1 * $dbu)}] $lower_top [$core xMax] $upper_bottom] setSoft
+  incr gaps 2
+}
+puts "Row gap blockages: $gaps"
 
 # SIZE REPORT
 set areas [netlist_areas]

@@ -19,6 +19,14 @@ proc level_libs {corner} {
 }
 set engine_halo 0.54
 
+# One budget file for each slot, read by the floorplan and the clock tree.
+set engine_budgets [dict create]
+foreach slot {0 1 2 3 4 5 6 7} {
+  set budget [dict create]
+  source $::env(FLOW_DIR)/bagworm_spec/budgets/slot$slot.tcl
+  dict set engine_budgets $slot $budget
+}
+
 # PINS
 # West to east on the south edge.
 set pin_order [concat \
@@ -48,6 +56,11 @@ set strap9 {-width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0}
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25                      ;# share of each layer's tracks held back at global route
+set min_clock_routing_layer M4                  ;# clock wires on the wider layers, as the tree was priced
+
+# REPAIR
+set setup_margin 10.0
+set hold_margin 5.0
 
 # PLACEMENT
 set place_density 0.60

@@ -1,0 +1,484 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# CORNERS
+# Hold is repaired at the fast corner, so both corners are loaded.
+read_db $build_dir/5_place.odb
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [cell_libs $corner] $macro_libs [level_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_constraints
+
+# ENGINE VIEWS
+# The register branch and the hold repair need the engine's own clock latency in its views.
+# Views written before the engine's tree count from an ideal clock at its pin.
+set handle [open [lindex [level_libs SS] 0]]
+set engine_view [read $handle]
+close $handle
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[1-9]} $engine_view]} {
+  error "the engine's views have no clock tree latency: write them from the engine's tree"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# The platform estimates clock wires at 51 ohm/um. The tree's wires are priced as M5
+# (19 ohm/um), where its trunks are expected to run.
+set clock_layer M5
+set_wire_rc -clock -layer $clock_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc arrivals {pins} {
+  return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+proc place_clock_buffer {name cell x y} {
+  global block db
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::clock_structure $inst
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer that the given net drives, with its output on a new net of its own name.
+proc clock_stage {name cell x y input_net} {
+  set inst [place_clock_buffer $name $cell $x $y]
+  set output_net [clock_net ${name}_clk]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+proc center {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list [mean $xs] [mean $ys]]
+}
+
+# ENGINE CLOCK PINS
+# The trunk alone reaches the engines.
+set clock_port_net [[$block findBTerm clk] getNet]
+set engine_pins [dict create]
+dict for {slot budget} $engine_budgets {
+  set iterm [[$block findInst [dict get $budget instance]] findITerm $engine_clock_pin]
+  if {[$iterm getNet] ne $clock_port_net} {
+    error "[dict get $budget instance]/$engine_clock_pin is not on the clock net"
+  }
+  $iterm disconnect
+  dict set engine_pins $slot $iterm
+}
+
+# SINKS
+# The clock gates take a tap of their own, wherever they stand, so that their registers can
+# be brought to the same arrival as the free ones. The other registers in the south band
+# take another, and those above it, the stations and the rest of the spine, go with the
+# nearest engine row.
+set core [$block getCoreArea]
+set band_top [expr {[microns [$core yMin]] + $south_band}]
+set row_ys [dict create]
+dict for {slot budget} $engine_budgets {
+  dict set row_ys [dict get $budget row] [microns [[[dict get $engine_pins $slot] getBBox] yCenter]]
+}
+set band_sinks {}
+set gate_sinks {}
+set spine_sinks [dict create]
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_sinks $iterm
+  } elseif {$y > $band_top} {
+    set nearest [lindex [lsort -real -index 1 [lmap {row row_y} $row_ys {list $row [expr {abs($row_y - $y)}]}]] 0 0]
+    dict lappend spine_sinks $nearest $iterm
+  } else {
+    lappend band_sinks $iterm
+  }
+}
+foreach iterm [$clock_port_net getITerms] {
+  $iterm disconnect
+}
+
+# TRUNK
+# A root buffer beside the clk pin drives the south band's taps and the engine trunk. The
+# trunk runs up the middle of the spine to the middle of the engine pins, then splits into
+# halves of the engine rows. The buffer of a pair of rows drives a leaf beside each of their
+# four engine pins and the taps of their spine registers. Each stage costs about 30 ps at SS, so
+# the trunk has as few as its wire allows. The leaf is the SLVT twin of the pin driver that
+# the engine's constraints assume: its slew is no worse and it is faster.
+set clock_structure {}
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_step 135.0                            ;# um between trunk buffers
+set branch_cell BUFx16f_ASAP7_75t_SL
+set leaf_cell BUFx2_ASAP7_75t_SL
+set tap_cell BUFx12_ASAP7_75t_SL
+set row_height [microns [[site_master $site_name] getHeight]]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+
+set west_edge {}
+set east_edge {}
+set pin_rows [dict create]
+dict for {slot budget} $engine_budgets {
+  set box [[$block findInst [dict get $budget instance]] getBBox]
+  if {[dict get $budget column] eq "west"} {
+    lappend west_edge [microns [$box xMax]]
+  } else {
+    lappend east_edge [microns [$box xMin]]
+  }
+  set pin_y [microns [[[dict get $engine_pins $slot] getBBox] yCenter]]
+  dict lappend pin_rows [format %.3f $pin_y] $slot
+}
+set spine_x [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2.0}]
+set row_ys [lsort -real [dict keys $pin_rows]]
+set middle_y [mean $row_ys]
+
+set root_y [expr {[microns [$core yMin]] + 0.5 * $row_height}]
+set root_net [clock_stage clk_root $trunk_cell [microns [$clock_pin xCenter]] $root_y $clock_port_net]
+set steps [expr {int(ceil(($middle_y - $root_y) / $trunk_step))}]
+set net $root_net
+for {set step 1} {$step <= $steps} {incr step} {
+  set y [expr {$root_y + ($middle_y - $root_y) * $step / $steps}]
+  set net [clock_stage clk_trunk$step $trunk_cell $spine_x $y $net]
+}
+
+set spine_taps {}
+proc branch {net ys} {
+  global spine_x branch_cell leaf_cell pin_rows engine_pins engine_budgets spine_sinks spine_taps tap_cell
+  if {[llength $ys] == 1} {
+    set y [lindex $ys 0]
+    foreach slot [dict get $pin_rows $y] {
+      set budget [dict get $engine_budgets $slot]
+      set pin [dict get $engine_pins $slot]
+      set box [$pin getBBox]
+      set offset [expr {[dict get $budget column] eq "west" ? 0.6 : -1.2}]
+      set leaf_net [clock_stage clk_leaf$slot $leaf_cell \
+        [expr {[microns [$box xCenter]] + $offset}] $y $net]
+      $pin connect $leaf_net
+    }
+    set row [dict get $engine_budgets $slot row]
+    set tap_net [clock_stage clk_spine$row $tap_cell $spine_x $y $net]
+    foreach iterm [dict get $spine_sinks $row] {
+      $iterm connect $tap_net
+    }
+    lappend spine_taps clk_spine$row
+    return
+  }
+  set half [expr {[llength $ys] / 2}]
+  foreach part [list [lrange $ys 0 [expr {$half - 1}]] [lrange $ys $half end]] {
+    if {[llength $part] == 1} {
+      branch $net $part
+      continue
+    }
+    set y [mean $part]
+    branch [clock_stage clk_branch[expr {int($y)}] $branch_cell $spine_x $y $net] $part
+  }
+}
+branch $net $row_ys
+
+# BAND AND GATE TAPS
+foreach {name sinks} [list clk_band $band_sinks clk_gates $gate_sinks] {
+  lassign [center [lmap iterm $sinks {$iterm getInst}]] x y
+  set tap_net [clock_stage $name $tap_cell $x $y $root_net]
+  foreach iterm $sinks {
+    $iterm connect $tap_net
+  }
+}
+
+# REGISTER TREES
+# The tree builder serves only the taps and the nets behind the clock gates, and leaves the
+# trunk as placed. It does not balance the gated nets against the free ones, so the delay
+# buffers below do.
+set tree_nets [list clk_band_clk clk_gates_clk [[[$block findBTerm hclk] getNet] getName]]
+foreach tap $spine_taps {
+  lappend tree_nets ${tap}_clk
+}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
+}
+set register_root_cell BUFx12_ASAP7_75t_SL
+set register_tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $register_root_cell -buf_list $register_tree_cells \
+  -sink_clustering_enable -dont_use_dummy_load
+
+# Legal places for the trunk and the taps before they are measured. They stay there.
+detailed_placement
+foreach inst $clock_structure {
+  $inst setPlacementStatus FIRM
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REGISTER ARRIVAL
+# Delay buffers ahead of each tap bring the mean arrival at its flops to the engines'
+# register arrival: the engine pin plus the engine's budgeted latency. The four spine taps
+# take the same number, so that the engine rows stay equal. Each clock gate takes its own,
+# since the trees behind the gates differ in depth and the tree builder does not balance
+# them here.
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach cell [all_registers -clock $clock -cells] {
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      lappend pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  return $pins
+}
+
+# The flops that a tap reaches, through the tree and the clock gates.
+proc tap_flops {tap} {
+  set nets [list [output_net [[ord::get_db_block] findInst $tap]]]
+  set pins {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return $pins
+}
+
+proc add_delay {tap pin count} {
+  global block pad_cell
+  set inst [$block findInst $tap]
+  set input [$inst findITerm $pin]
+  set box [$inst getBBox]
+  set pad_net [clock_stage ${tap}_delay$count $pad_cell [microns [$box xMin]] [microns [$box yMin]] [$input getNet]]
+  $input disconnect
+  $input connect $pad_net
+}
+
+set engine_clock_pins {}
+dict for {slot budget} $engine_budgets {
+  lappend engine_clock_pins [get_pins [dict get $budget instance]/$engine_clock_pin]
+}
+set engine_latency [mean [lmap budget [dict values $engine_budgets] {dict get $budget engine_latency_ps}]]
+set register_target [expr {[mean [arrivals $engine_clock_pins]] + $engine_latency}]
+# The delay buffers are of the tree's own threshold voltage, so that they scale with it from
+# corner to corner.
+set pad_cell BUFx4_ASAP7_75t_SL
+set max_delays 24
+set groups [dict create band [list clk_band A] spine [list $spine_taps A]]
+foreach iterm $gate_sinks {
+  dict set groups [[$iterm getInst] getName] [list [list [[$iterm getInst] getName]] CLK]
+}
+set group_pins [dict create]
+dict for {group tap_pin} $groups {
+  set pins {}
+  foreach tap [lindex $tap_pin 0] {
+    lappend pins {*}[tap_flops $tap]
+  }
+  dict set group_pins $group $pins
+}
+set delay_counts [dict create]
+set last_means [dict create]
+set open_groups [dict keys $groups]
+while {[llength $open_groups] > 0} {
+  set still_open {}
+  foreach group $open_groups {
+    set count [expr {[dict exists $delay_counts $group] ? [dict get $delay_counts $group] : 0}]
+    set group_mean [mean [arrivals [dict get $group_pins $group]]]
+    set step 25.0                               ;# ps, until the first delay buffer is measured
+    if {$count > 0} {
+      set step [expr {max(5.0, $group_mean - [dict get $last_means $group])}]
+    }
+    dict set delay_counts $group $count
+    if {$register_target - $group_mean < $step / 2 || $count >= $max_delays} {
+      puts [format "%-24s %4d flops, %2d delay buffers: mean %6.1f ps, target %6.1f ps" $group \
+        [llength [dict get $group_pins $group]] $count $group_mean $register_target]
+      continue
+    }
+    dict set last_means $group $group_mean
+    incr count
+    dict set delay_counts $group $count
+    lassign [dict get $groups $group] taps pin
+    foreach tap $taps {
+      add_delay $tap $pin $count
+    }
+    lappend still_open $group
+  }
+  set open_groups $still_open
+  estimate_parasitics -placement
+}
+detailed_placement
+foreach inst $clock_structure {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# PORT BUDGETS
+# The budgets count from the mean arrival at the registers, which the built tree now sets.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+
+proc latency_row {label pins} {
+  set times [arrivals $pins]
+  return [format "%-18s %6d  %6.1f  %6.1f  %6.1f  %6.1f" $label [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] [spread $times]]
+}
+
+set core_flop_pins [flop_clock_pins clk]
+set spine_pins {}
+foreach tap $spine_taps {
+  lappend spine_pins {*}[tap_flops $tap]
+}
+set handle [open $report_dir/cts_latency.txt w]
+puts $handle "Late rising clock arrival at SS (ps) from the clock port, estimated from placement."
+puts $handle [format "%-18s %6s  %6s  %6s  %6s  %6s" sinks count min max mean spread]
+puts $handle [latency_row "engine pins" $engine_clock_pins]
+puts $handle [latency_row "core flops" $core_flop_pins]
+puts $handle [latency_row "  spine" $spine_pins]
+puts $handle [latency_row "  band, ungated" [tap_flops clk_band]]
+puts $handle [latency_row "  gated" [tap_flops clk_gates]]
+puts $handle [latency_row "fabric flops" [flop_clock_pins hclk]]
+puts $handle ""
+puts $handle [format "%-32s %6.1f" "engine latency, budgeted" $engine_latency]
+puts $handle [format "%-32s %6.1f" "engine registers, budgeted" $register_target]
+puts $handle [format "%-32s %6.1f" "core flops, mean" [mean [arrivals $core_flop_pins]]]
+set gate_delays 0
+dict for {group count} $delay_counts {
+  if {$group in {band spine}} {
+    puts $handle [format "%-32s %6d" "delay buffers, $group" $count]
+  } else {
+    incr gate_delays $count
+  }
+}
+puts $handle [format "%-32s %6d" "delay buffers, [llength $gate_sinks] clock gates" $gate_delays]
+puts $handle ""
+puts $handle "slot  instance   pin arrival  budget  pin slew"
+dict for {slot budget} $engine_budgets {
+  set pin [get_pins [dict get $budget instance]/$engine_clock_pin]
+  puts $handle [format "%4d  %-9s  %11.1f  %6.1f  %8.1f" $slot [dict get $budget instance] \
+    [get_property $pin arrival_max_rise] [dict get $budget pin_arrival_ps] [get_property $pin slew_max_rise]]
+}
+puts $handle ""
+
+# The fabric clock's tree, found from its port through buffers and clock gates.
+set nets [list [[$block findBTerm hclk] getNet]]
+set fabric_tree {}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      lappend fabric_tree $inst
+      lappend nets [output_net $inst]
+    }
+  }
+}
+set highest [tcl::mathfunc::max {*}[lmap inst $fabric_tree {microns [[$inst getBBox] yMax]}]]
+puts $handle [format "fabric clock tree: %d cells, highest at %.1f um, south band up to %.1f um" \
+  [llength $fabric_tree] $highest $band_top]
+close $handle
+
+report_to cts_skew.txt \
+  {report_clock_skew -setup -scenes SS -digits 1} \
+  {report_clock_skew -hold -scenes FF -digits 1} \
+  {report_clock_latency -scenes SS -include_internal_latency -digits 1}
+
+report_to cts_timing.txt \
+  {report_wns -max -digits 1} {report_tns -max -digits 1} \
+  {report_worst_slack -max -digits 1} {report_worst_slack -min -digits 1} \
+  {report_checks -path_delay max -scenes SS -digits 1 -fields {slew cap fanout}} \
+  {report_checks -path_delay min -scenes SS -group_path_count 3 -digits 1} \
+  {report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1} \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# BOUNDARY
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args]
+  if {[llength $paths] == 0} {
+    return NaN
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set handle [open $report_dir/cts_boundary.txt w]
+puts $handle "Worst slack (ps) of the paths into and out of each engine."
+puts $handle "slot  into setup  into hold  out of setup  out of hold"
+dict for {slot budget} $engine_budgets {
+  set name [dict get $budget instance]
+  set ends [get_pins -of_objects [get_cells $name] -filter "direction == input && name != $engine_clock_pin"]
+  set clock_pin [get_pins $name/$engine_clock_pin]
+  puts $handle [format "%4d  %10.1f  %9.1f  %12.1f  %11.1f" $slot \
+    [worst_slack -to $ends -path_delay max] [worst_slack -to $ends -path_delay min] \
+    [worst_slack -from $clock_pin -path_delay max] [worst_slack -from $clock_pin -path_delay min]]
+}
+close $handle
+
+cell_summary cts_cells.txt
+set hold_area 0.0
+foreach inst $hold_buffers {
+  set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
+}
+set handle [open $report_dir/cts_cells.txt]
+regexp {cell_area_um2\s+(\S+)} [read $handle] -> cell_area
+close $handle
+set handle [open $report_dir/cts_cells.txt a]
+puts $handle [format "%-12s %d" hold_buffers [llength $hold_buffers]]
+puts $handle [format "%-12s %.1f" hold_area_um2 $hold_area]
+puts $handle [format "%-12s %.1f" hold_area_pct [expr {100.0 * $hold_area / $cell_area}]]
+close $handle
+set handle [open $report_dir/hold_buffers_cts.txt w]
+foreach inst $hold_buffers {
+  puts $handle [$inst getName]
+}
+close $handle
+report_to cts_area.txt {report_design_area}
+
+save_stage 6_cts

@@ -1,0 +1,377 @@
+Top global route, clock trunk and route
+=======================================
+
+These runs take the top from the shared column buses (commit 89f097a) through
+global route, its own clock tree and routing. Timing is at SS with the
+``func`` constraints unless a line says otherwise. Figures from placement, the
+clock tree and global route are estimates from the placement or the global
+route's parasitics, and every figure that passes through an engine pin rests
+on the engine's views, which in turn rest on the typical-only SRAM views.
+
+Global route after the shared buses (G4, G5)
+--------------------------------------------
+
+We synthesized the new RTL (32,004 cells, 4,710 um2) and placed it with the
+flow of run P4 unchanged (P5: WNS +11.7 ps, hold at ideal clocks +10.0 ps).
+Its full global route (G4) was stopped after 17 minutes at extra iteration 29
+of 50. A trial of three iterations on the same placement left 9,773 of
+overflow (M3 7,420, M7 1,915, M5 363), against 29,945 for the same trial
+before the change (G2). The spine itself held only 629 of it. The other 7,461
+were vertical wires on blocked layers over ``u_engine0`` and ``u_engine4``,
+each from the south band up to the first row gap. Global placement had drawn
+about 6,300 cells of the south band's logic (the collector, the
+``m_axis`` output registers, part of the channelizer) into the spine and the
+row gaps beside the engines, and their wires to the south band could only run
+over the engines.
+
+Three floorplans failed before one worked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Result
+   * - P6
+     - region holding every top cell but the stations' registers in the south
+       band during global placement
+     - 517,730 of overflow in a three-iteration trial: the inverters that
+       synthesis puts between a station register and its engine pin were
+       held in the band, so those nets ran down the spine and back
+   * - P7
+     - the same region, with the stations' gates and those inverters left
+       free (found by connectivity, since flattening drops their module
+       names)
+     - stopped in global placement: once the band's region was placed, the
+       free cells' own placement diverged (HPWL from 0.48 to 1.7 million um)
+   * - P8c
+     - the band region and a second region over the spine for the free cells
+     - stopped at WNS -1,463 ps before repair
+   * - P8b
+     - no region; soft placement blockages over the row gaps beside the
+       engines, leaving the spine open
+     - no overflow
+
+The soft blockages keep global placement out of the row gaps, while
+legalization may still put repair buffers there. P8b was a scratch run on the
+engine's new outline (183 x 109.89 um, from its placement P11), which makes
+the top 380.16 x 495.72 um. G5 repeated it through ``make top-groute`` with
+the engine's first routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G3 (before the change)
+     - G5
+   * - top cells, of which flops
+     - 32,126; 7,224
+     - 32,362; 7,224
+   * - overflow, total
+     - 6,844
+     - 0
+   * - M2, M3 usage
+     - 28.3%, 28.1%
+     - 16.0%, 22.5%
+   * - WNS, TNS on global-route parasitics
+     - -2,713.8 ps, -919,324 ps
+     - -0.3 ps, -0.3 ps
+   * - global route time on 4 threads
+     - 1 h 13 min
+     - 1 min 8 s
+
+The congestion map is ``pictures/bagworm_spec_congestion.png``. The spine's
+fullest layer is used 80 to 100% along its whole length, and the row gaps are
+nearly empty.
+
+Engine budgets and the top's clock tree (C7)
+--------------------------------------------
+
+Each engine slot has a budget file in ``flow/bagworm_spec/budgets``, which the
+floorplan reads for the engine's place and orientation and the clock-tree
+stage for its targets. The specification's section Engine budgets lists
+them. The plan's 200 ps from the ``clk`` port to the engine pins does not
+fit the distance at SS: the farthest pin is about 440 um from the ``clk`` pin
+and each buffer stage costs about 30 ps, so the budget is 270 ps. The engine
+latency is budgeted at 240 ps, from the engine's tree C6 (mean 239 ps); the
+top's own registers are padded to 511 ps.
+
+``flow/bagworm_spec/cts.tcl`` builds the tree in this order:
+
+* the engine pins leave the clock net;
+* a root buffer beside the ``clk`` pin, two trunk buffers up the middle of the
+  spine to the middle of the engine pins (about 130 um apart, BUFx16f), one
+  buffer for each half of the column at the middle of its two rows, and a
+  ``BUFx2_ASAP7_75t_SL`` leaf beside each engine pin, so that every pin has
+  the same wire and buffer count;
+* taps for the registers: one for the south band's free registers, one for
+  all clock gates, and one at each engine row, driven by that row's half
+  buffer, for the stations and the other registers above the band;
+* ``clock_tree_synthesis -clk_nets`` on the taps' nets and the nets behind the
+  gates only, so that the trunk stays as placed;
+* SLVT delay buffers ahead of each tap, and ahead of each clock gate, until the
+  mean arrival of its registers is within half a buffer of the engine pin
+  arrival plus the budgeted engine latency. The four row taps take the same
+  number;
+* the SDC read again with the tree built, setup repair, then hold repair with
+  both corners loaded.
+
+The tree builder leaves the trees behind the gates unbalanced with
+``-clk_nets``, and their depths differ (two to four levels), which is why each
+gate takes its own delay buffers. A first version with one tap for all gates
+and the band's registers grouped by name put the gated registers 90 to 120 ps
+after the free ones at FF, and hold repair then ran out of buffers (RSZ-0060 at
+7,630).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (C7, SS, placement parasitics)
+     - Value
+     - Budget or limit
+   * - engine pin arrival, eight pins
+     - 269.4 to 269.8 ps
+     - 270 ps, within 15 ps
+   * - engine pin slew
+     - 24.7 to 25.1 ps
+     -
+   * - core flops, min, max, mean
+     - 498.5, 543.4, 511.0 ps
+     - mean 511.0 ps, within 40 ps
+   * - stations and spine, south band free, gated (mean)
+     - 515.7, 506.3, 517.0 ps
+     -
+   * - fabric flops
+     - 152.4 to 177.2 ps
+     -
+   * - delay buffers: band, each row, all gates
+     - 11, 7, 349
+     -
+   * - WNS, worst hold (SS and FF)
+     - 0 (+6.3 ps), +3.6 ps
+     -
+   * - hold buffers
+     - 6,229, 454 um2, 7.5% of the top's 6,018 um2
+     - under 10%
+
+The insertion delay at an engine register is the pin arrival plus the
+engine's own latency: with the engine's R2 views (150 to 245 ps at SS) that
+is 420 to 515 ps, under the 595 ps limit. Hold at the boundary is repaired on
+the top's side: the worst hold slack into an engine pin is +33 ps and out of
+one +5 ps. The fabric clock's tree reaches 73 um, above the south band
+(36 um): global placement put the eight overrun synchronizers and part of
+``gain_rdata`` in the spine beside the stations whose toggles they sample.
+
+Route (R6) and final (R7)
+-------------------------
+
+``make top-route`` routed C7 with the level's generic route stage (M2 to M7,
+clock nets from M4). Global route again found no overflow (40,851 nets, M3
+used 23.8%). Design repair on the global route's parasitics added 183
+buffers, hold repair 517, and the detailed router ended clean after eight
+passes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 8345 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 1373 violations.
+    ...
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+        Completing 100% with 0 violations.
+
+It took 74 minutes on four threads and 12.8 GB, most of it in the first two
+passes. On the global route's parasitics setup was at -7.6 ps (TNS -21.8 ps)
+and hold at +1.6 ps, with no antenna violation (the kit has no antenna rules).
+
+We did not run the ECO. The ECO stage removes the wires of every signal net
+whenever it repairs anything and routes again, which at the top takes about as
+long as R6, and it would not have ended before sign-off had to start. The
+final stage therefore ran on R6's routed database (``FINAL_SOURCE=7_route``),
+through the top's own copy of the final stage, which adds the engine's
+final layout to the GDS. By then the engine's run R4 (18:08) had replaced
+R2 in ``build/zoom_engine/final`` and ``abstract``, so R7 holds R4's layout
+and its reports use R4's views. R4's LEF equals R2's. Its clock latency at SS
+runs from 165 to 244 ps, against 150 to 245 ps for R2; placement, the tree
+and the route used R2's views. The generic final stage streams the kit's
+cells only and stops on the empty ``zoom_engine`` cell. R7 wrote the
+database, DEF, netlist, SDC, GDS (191 cells, 20 of them vias) and the SPEF of
+the three corners in 74 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - C7 (placement estimate)
+     - R6 (global-route estimate)
+     - R7 (extracted, flow)
+   * - top cells
+     - 39,813
+     - 40,521
+     - 40,521
+   * - cell area
+     - 6,018 um2
+     - 6,074 um2
+     - 6,074 um2
+   * - WNS, TNS
+     - 0 (+6.3), 0
+     - -7.6, -21.8 ps
+     - -77.1, -4,914 ps
+   * - worst hold (SS and FF)
+     - +3.6 ps
+     - +1.6 ps
+     - -31.5 ps
+   * - hold buffers
+     - 6,229
+     - 6,746
+     - 6,746, 492 um2, 8.1% of the cell area (``reports/hold_buffers.txt``)
+   * - router markers
+     -
+     - 0
+     - 0
+
+The extracted clock differs from the placement estimate. The worst setup path
+runs from ``u_station2.rdo_valid_out_reg`` through the column merge of stations
+1 and 0 into the collector's FIFO (844 ps of data path), launched at 536 ps and
+captured at 456 ps. After extraction the collector's gated registers arrive 55
+ps before the target and the spine's registers 25 ps after it. The merged
+column bus itself is three AO21 stages and the collector's write logic in one
+cycle, which leaves no margin for that skew.
+
+Sign-off of R7
+--------------
+
+``signoff/bagworm_spec.toml`` now names ``build/bagworm_spec/9_final.odb``
+and ``build/bagworm_spec/final/bagworm_spec.gds``, and the engine's final LEF,
+Liberty views and GDS in ``build/zoom_engine/final`` (the engine's run R4).
+We ran it in three parts, all with ``-j 4``::
+
+    signoff run -j 4 signoff/bagworm_spec.toml --out build/signoff/top_full \
+      --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,size
+    signoff run -j 4 signoff/bagworm_spec.toml --out build/signoff/top_full_logic \
+      --only structure,crossings,equiv,lvs,power,ir
+    signoff run -j 4 signoff/bagworm_spec.toml --out build/signoff/top_full_drc --only drc
+
+The first took 4 min 45 s and the second 5 min 50 s. The third splits the GDS
+into 390 windows and checks four at a time, about 40 s each. We stopped it
+after 15 minutes and 47 windows, since the whole deck would take about two
+hours, so DRC is not judged here. Fourteen checks passed every item but one,
+which is a row of ``signoff/pending`` that no longer has anything under it
+(size, placement, macros, grid, routing, antenna, corners, parasitics, sdc,
+constrained, exceptions, crossings, power, lvs). Sign-off's timing agreed with
+the flow's extracted figures. The misses are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - slack setup/func/SS
+     - -77.1 ps, 152 of 15,030 endpoints, 4.9 ns in all
+     - the column merge from ``u_station2`` into the collector's FIFO, with
+       80 ps of clock skew after extraction; no ECO was run
+   * - slack output_setup/func/SS
+     - -40.7 ps at ``m_axis_tuser[4]``
+     - the output register's clock arrives at 522 ps, 37 ps after the mean
+       (485 ps over 6,864 flops) that the port budget counts from
+   * - slack hold/func/FF and hold/shift/FF
+     - -31.5 ps, 200 of 14,849 endpoints, 1.6 ns in all
+     - registers of the band's gated and free groups and the spine drift
+       apart at FF after extraction; hold was repaired on estimates only
+   * - slack hold/func/TT and hold/shift/TT
+     - -3.2 ps, 2 endpoints
+     - as above
+   * - clocks slew/func/TT and slew/shift/TT
+     - 154.5 ps against 60 at ``u_gain_core.engine[0..2]_reg/CLK``
+     - three registers of one clock gate stand in the spine (y = 127 to
+       184 um) and are driven over a long wire by their gate's tree
+   * - clocks port_skew/func/TT and FF
+     - 47.7 ps and 51.8 ps against 44.4, 22 and 24 of 122 port registers
+     - the collector's gated port registers arrive late against the mean
+       (``read_select[6]`` at 526 ps at SS, against 485)
+   * - electrical slew/func/SS and shift/SS
+     - 357 ps against 320, 14 pins, worst ``u_station4.smp_data_out[3]_reg/D``
+     - long sample wires up the spine; no ECO was run
+   * - electrical port_buffers
+     - ``scan_in[8]``
+     - the chain of the fabric clock starts on the port with no buffer; the
+       scan stage stitches it where the RTL leaves the port unread
+   * - structure unread_input
+     - ``htrans[0]``
+     - the RTL reads only ``htrans[1]``; not listed under ``[[allow]]``
+   * - equiv macros
+     - 64 of 608 engine inputs differ from synthesis
+     - the engines' ``scan_in`` pins, which the chains reach only after
+       synthesis; ``[[inserted]]`` lists the top's scan ports only
+   * - ir drop/VDD and drop/VSS
+     - not run: the first bump point lies on no M9 wire
+     - the bump list is placed for the 370 um outline; the die is now
+       380.16 x 495.72 um and its M9 straps moved with it
+   * - levels
+     - open
+     - the engine has no whole sign-off run of its own on this GDS yet
+
+Not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, rebuilt,
+goals, faults and record (the function and project groups, which the layout
+does not change except gatesim and rtl on the final netlist).
+
+Flat timing across both levels
+------------------------------
+
+``make own-checks`` ran on R7 with the engine's R4 outputs (flat netlists and
+SPEF of both levels, log ``build/own_checks/make_own_checks.log``). Its
+figures at SS, ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7 with engine R4
+     - Budget or limit
+   * - arrival at the engines' clock pins (late, from the ``clk`` port)
+     - 284.6 to 308.0 ps, rows 0 and 1 about 20 ps after rows 2 and 3
+     - 270 ps, within 15 ps
+   * - engine latency, pin to the mean of its flops and SRAM clock pins
+     - 202.7 to 203.1 ps in every slot
+     - 240 ps, within 25 ps (missed by 37 ps)
+   * - insertion delay, latest sink
+     - 570.4 ps
+     - 595 ps
+   * - skew over the flops and SRAM clock pins of both levels
+     - 153.5 ps (late ``u_gain_core.engine[1]_reg``, early a flop of
+       ``u_engine7``)
+     - 100 ps
+   * - setup, hold (FF)
+     - -77.1 ps, -31.5 ps
+     - 0
+
+The engine's extracted latency came out 36 ps below the 239 ps of its tree
+C6's estimate, on which the budget rests, and the two halves of the top's
+trunk lost their balance in routing. The budget should follow the engine's
+routed figure (about 205 ps), and the delay buffers should then be tuned
+again on the routed top.
+
+Open points
+-----------
+
+* The ECO stage was not run on R6. Its repair on extracted parasitics is what
+  the setup, hold and slew misses above need, and its full reroute takes
+  about 75 minutes at the top.
+* The fabric clock's tree leaves the south band because the overrun
+  synchronizers sit in the spine. Holding the fabric clock's registers in the
+  band during global placement would keep it there; it was not tried.
+* The extracted arrival of the gated and spine groups moved 25 to 55 ps away
+  from the placement estimate the delay buffers were tuned on. Tuning them
+  again on the routed database, or at both corners, is the next step for the
+  tree.
+* The delay buffers were tuned on placement estimates. Flat extracted timing
+  misses the engine latency budget by 37 ps, the pin window by 8 ps and the
+  skew limit by 54 ps, as the table above shows.
+* The generic final stage streams the kit's cells only. The top's copy,
+  ``flow/bagworm_spec/final.tcl``, adds the engine's layout and can start
+  from the routed database (``FINAL_SOURCE=7_route``). It was run by hand::
+
+      FLOW_DIR=flow PLATFORM_LIB_DIR=build/platform/lib DESIGN=bagworm_spec \
+        LEVEL_DIR=build/bagworm_spec THREADS=4 SDC_FILE=constraints/bagworm_spec_func.sdc \
+        ENGINE_ABSTRACT_DIR=build/zoom_engine/abstract FINAL_SOURCE=7_route \
+        openroad -no_init -no_splash -threads 4 -exit flow/bagworm_spec/final.tcl
