@@ -442,9 +442,11 @@ def load_level(netlist, top, block_netlists, cell_directions, gap_models):
 def write_gap_models(modules, cell_directions, path):
     used = {cell for module in modules.values() for cell, _ in module.instances.values()}
     lines = []
+    # Each threshold voltage of a gap cell needs a model of its own.
+    modelled = set(cell_directions)
     for cell in sorted(used - set(modules)):
         base = CELL_SUFFIX.sub("", cell)
-        if base in cell_directions:
+        if base in modelled:
             continue
         if base.startswith("ICG"):
             lines += [f"module {cell} (GCLK, ENA, SE, CLK);", "  output GCLK;", "  input ENA, SE, CLK;",
