@@ -163,6 +163,11 @@ held unchanged until it transfers, except across a core reset. A packet is
 the N/4 = 256 beats of one spectrum of one engine, beat b carrying bins 2b and
 2b+1. Packets of different engines do not interleave.
 
+From power-up the stream outputs are undefined until ``rst_n`` has been
+sampled low at five rising edges of ``clk``, four for the reset pipeline and
+one for the output register. From then on ``m_axis_tvalid`` is low until the
+core leaves reset and has spectra ready.
+
 Assumed at the ports: every input, clocks included, is driven by a
 ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
 

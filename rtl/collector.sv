@@ -180,8 +180,17 @@ module collector (
   end
 
   // CHECKS
+  // The checks start after the first reset, since the state is random before it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       assert ($onehot0(rdo_valid))
         else $error("beats of two engines on the column buses in one cycle");
     end

@@ -132,6 +132,15 @@ module corner_turn (
   end
 
   // CHECKS
+  // The checks start after the first reset, since the state is random before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completing <= 1'b0;
@@ -141,7 +150,7 @@ module corner_turn (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!completing || (ct_enable && ct_write))
         else $error("completed word not written two edges after the input register");
       assert (!(write_slot && read_request))

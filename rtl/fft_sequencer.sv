@@ -327,8 +327,17 @@ module fft_sequencer (
   end
 
   // CHECKS
+  // The checks start after the first reset, since the state is random before it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!frame_done || phase == IDLE)
         else $error("transform of the previous frame still runs when the next frame is complete");
       assert (!(trigger && issue_left != 2'd0))

@@ -315,6 +315,31 @@ Not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, rebuilt,
 goals, faults and record (the function and project groups, which the layout
 does not change except gatesim and rtl on the final netlist).
 
+After R7: logic checks again
+----------------------------
+
+Three items of the table above were configuration, not layout. The top's
+sign-off configuration now lists ``htrans[0]`` as an unread input with its
+reason, holds the engines' ``scan_in`` pins at 0 in the comparison (they are
+tied low in the RTL and reach the chains only after synthesis), and lists the
+arrays whose flops synthesis renames when it packs four elements into one word
+(``[[retimed]]``: bin select's ``captured_*``, ``entries`` and ``*_position``,
+the coarse rotators' ``digits_*``). With them ``equiv`` (``--only equiv``) and
+``rtl`` (``--only rtl``, 7,404 of 7,404 registers proved) pass on R7, and
+``structure`` passes but for the stale row of the pending list.
+
+``gatesim`` on R7's netlists and on the synthesized one failed from random
+starts, for two reasons. The bench judged the stream before the reset had
+passed the four-stage reset pipeline and reached the output registers; the
+interface now states that the outputs are undefined until ``rst_n`` has been
+sampled low at five rising edges, and the bench starts its stream monitor
+after them. And the engines' RTL assertions (in the sequencer, the corner
+turn and the collector) were enabled by a registered reset that starts at a
+random value, so they judged random state at the first edges; they now start
+after the first reset. With both changes ``gatesim`` (``--only gatesim``,
+the synthesized and R7's final netlist, the engines as RTL) passes all 22
+runs from three random starts and from all ones.
+
 Flat timing across both levels
 ------------------------------
 

@@ -26,6 +26,7 @@ module bagworm_spec_tb;
   localparam int COMMIT_CROSSING = 60;   // COMMIT write to pending set
   localparam int COMMIT_LEAD = 31;       // pending set to the first sample of the integration that takes it
   localparam int RESET_SETTLE = 8;       // rst_n port to the collector
+  localparam int POWER_UP_EDGES = 5;     // rst_n port through the reset pipeline to the stream output register
   localparam int DROP_DRAIN = 3000;      // readout of eight held spectra after a hold-off
   localparam int COMPLETE_MAX = 7000;    // last sample of an integration to its bank passing to readout
   localparam int IDLE_LIMIT = 40;        // a handover between engines leaves about 12 idle cycles, a GAIN access 8 more
@@ -428,76 +429,85 @@ module bagworm_spec_tb;
   int          aborted_packets = 0;
   int          last_engine_served = -1;
   bit          check_round_robin = 1'b0;
+  int          power_up_edges = 0;
+
+  // From power-up the outputs are undefined until the first edge that samples rst_n low has passed
+  // the reset pipeline and reset the output register, so the monitor starts with the edge after that.
+  always @(posedge clk)
+    if (power_up_edges < POWER_UP_EDGES && (power_up_edges > 0 || !rst_n))
+      power_up_edges <= power_up_edges + 1;
 
   always @(posedge clk) begin
     bit in_reset;
-    in_reset = !rst_n || (epoch >= 0 && cycle < epoch_edge[epoch] + RESET_SETTLE);
+    if (power_up_edges == POWER_UP_EDGES) begin
+      in_reset = !rst_n || (epoch >= 0 && cycle < epoch_edge[epoch] + RESET_SETTLE);
 
-    if (in_reset && cycle >= core_reset_at + RESET_SETTLE) begin
-      if (m_axis_tvalid)
-        fail("m_axis_tvalid high while the core is in reset");
-      if (beat != 0) begin
-        aborted_packets++;
-        $display("note: packet of engine %0d cut by a core reset after %0d beats", packet_engine[open_slot], beat);
-      end
-      beat = 0;
-      offer_seen = 1'b0;
-      stall_seen = 1'b0;
-      hold_valid = 1'b0;
-    end
-
-    // AXI4-Stream: an offered beat stays unchanged until it transfers
-    if (hold_valid && !in_reset) begin
-      if (!m_axis_tvalid)
-        fail("m_axis_tvalid fell before the beat transferred");
-      else if (m_axis_tdata != hold_data || m_axis_tlast != hold_last || m_axis_tid != hold_id || m_axis_tuser != hold_user)
-        fail("offered beat changed before it transferred");
-    end
-    hold_valid = m_axis_tvalid && !m_axis_tready;
-    hold_data = m_axis_tdata;
-    hold_last = m_axis_tlast;
-    hold_id = m_axis_tid;
-    hold_user = m_axis_tuser;
-
-    if (m_axis_tvalid && beat == 0 && !offer_seen) begin
-      offer_seen = 1'b1;
-      offer_cycle = cycle;
-    end
-    if (m_axis_tvalid && !m_axis_tready)
-      stall_seen = 1'b1;
-
-    if (m_axis_tvalid && m_axis_tready) begin
-      transfers.push_back(cycle);
-      if (beat == 0) begin
-        if (packets_in - packets_checked >= PACKET_SLOTS)
-          fail("packet queue overflow in the bench");
-        open_slot = packets_in % PACKET_SLOTS;
-        packet_epoch[open_slot] = epoch;
-        packet_engine[open_slot] = int'(m_axis_tid);
-        packet_seq[open_slot] = int'(m_axis_tuser);
-        packet_offered[open_slot] = offer_cycle;
-        if (epoch == 0)
-          first_beat_cycle[m_axis_tid][m_axis_tuser] = cycle;
-        if (check_round_robin && last_engine_served >= 0 && int'(m_axis_tid) != (last_engine_served + 1) % ENGINES)
-          fail($sformatf("engine %0d served after engine %0d, all engines pending", m_axis_tid, last_engine_served));
-        last_engine_served = int'(m_axis_tid);
-      end else if (int'(m_axis_tid) != packet_engine[open_slot] || int'(m_axis_tuser) != packet_seq[open_slot]) begin
-        fail($sformatf("m_axis_tid or m_axis_tuser changed inside a packet at beat %0d (%0d/%0d to %0d/%0d)", beat,
-                       packet_engine[open_slot], packet_seq[open_slot], m_axis_tid, m_axis_tuser));
-      end
-      packet_data[open_slot][beat] = m_axis_tdata;
-      if (m_axis_tlast != (beat == BEATS - 1))
-        fail($sformatf("m_axis_tlast is %0d at beat %0d of engine %0d", m_axis_tlast, beat, m_axis_tid));
-      beat++;
-      if (m_axis_tlast)
-        beat = BEATS;
-      if (beat == BEATS) begin
-        packet_end[open_slot] = cycle;
-        packet_stalled[open_slot] = stall_seen;
-        packets_in++;
+      if (in_reset && cycle >= core_reset_at + RESET_SETTLE) begin
+        if (m_axis_tvalid)
+          fail("m_axis_tvalid high while the core is in reset");
+        if (beat != 0) begin
+          aborted_packets++;
+          $display("note: packet of engine %0d cut by a core reset after %0d beats", packet_engine[open_slot], beat);
+        end
         beat = 0;
         offer_seen = 1'b0;
         stall_seen = 1'b0;
+        hold_valid = 1'b0;
+      end
+
+      // AXI4-Stream: an offered beat stays unchanged until it transfers
+      if (hold_valid && !in_reset) begin
+        if (!m_axis_tvalid)
+          fail("m_axis_tvalid fell before the beat transferred");
+        else if (m_axis_tdata != hold_data || m_axis_tlast != hold_last || m_axis_tid != hold_id || m_axis_tuser != hold_user)
+          fail("offered beat changed before it transferred");
+      end
+      hold_valid = m_axis_tvalid && !m_axis_tready;
+      hold_data = m_axis_tdata;
+      hold_last = m_axis_tlast;
+      hold_id = m_axis_tid;
+      hold_user = m_axis_tuser;
+
+      if (m_axis_tvalid && beat == 0 && !offer_seen) begin
+        offer_seen = 1'b1;
+        offer_cycle = cycle;
+      end
+      if (m_axis_tvalid && !m_axis_tready)
+        stall_seen = 1'b1;
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        transfers.push_back(cycle);
+        if (beat == 0) begin
+          if (packets_in - packets_checked >= PACKET_SLOTS)
+            fail("packet queue overflow in the bench");
+          open_slot = packets_in % PACKET_SLOTS;
+          packet_epoch[open_slot] = epoch;
+          packet_engine[open_slot] = int'(m_axis_tid);
+          packet_seq[open_slot] = int'(m_axis_tuser);
+          packet_offered[open_slot] = offer_cycle;
+          if (epoch == 0)
+            first_beat_cycle[m_axis_tid][m_axis_tuser] = cycle;
+          if (check_round_robin && last_engine_served >= 0 && int'(m_axis_tid) != (last_engine_served + 1) % ENGINES)
+            fail($sformatf("engine %0d served after engine %0d, all engines pending", m_axis_tid, last_engine_served));
+          last_engine_served = int'(m_axis_tid);
+        end else if (int'(m_axis_tid) != packet_engine[open_slot] || int'(m_axis_tuser) != packet_seq[open_slot]) begin
+          fail($sformatf("m_axis_tid or m_axis_tuser changed inside a packet at beat %0d (%0d/%0d to %0d/%0d)", beat,
+                         packet_engine[open_slot], packet_seq[open_slot], m_axis_tid, m_axis_tuser));
+        end
+        packet_data[open_slot][beat] = m_axis_tdata;
+        if (m_axis_tlast != (beat == BEATS - 1))
+          fail($sformatf("m_axis_tlast is %0d at beat %0d of engine %0d", m_axis_tlast, beat, m_axis_tid));
+        beat++;
+        if (m_axis_tlast)
+          beat = BEATS;
+        if (beat == BEATS) begin
+          packet_end[open_slot] = cycle;
+          packet_stalled[open_slot] = stall_seen;
+          packets_in++;
+          beat = 0;
+          offer_seen = 1'b0;
+          stall_seen = 1'b0;
+        end
       end
     end
   end
