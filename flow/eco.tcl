@@ -125,7 +125,55 @@ if {[dict get $found electrical] > 0} {
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
 }
+# FASTER FLAVOURS
+# On a path short of the setup margin whose hold at the fast corner has room, the buffers
+# take the SLVT flavour of their size, which repair does not try on its own there. Most such
+# paths run from an input port through hold buffers, which must stay.
+proc faster_flavours {} {
+  global setup_margin hold_margin
+  set hold_room 8.0                             ;# ps at FF that the swap may take
+
+  # The paths are read out first, since a later query frees them.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $setup_margin] {
+    set buffers {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [regexp {^(BUF|HB)[^ ]*_ASAP7_75t_(L|R)$} [get_property $cell ref_name]]} {
+        lappend buffers [get_full_name $cell]
+      }
+    }
+    lappend candidates [get_full_name [get_property $path endpoint]] [lsort -unique $buffers]
+  }
+
+  set swapped {}
+  foreach {endpoint buffers} $candidates {
+    set target [get_pins -quiet $endpoint]
+    if {$target eq ""} {
+      set target [get_ports $endpoint]
+    }
+    set hold_path [find_timing_paths -to $target -path_delay min -group_path_count 1]
+    if {[llength $hold_path] == 0 || [get_property [lindex $hold_path 0] slack] < $hold_margin + $hold_room} {
+      continue
+    }
+    foreach name $buffers {
+      if {[lsearch $swapped $name] >= 0} {
+        continue
+      }
+      set cell [get_cells $name]
+      replace_cell $cell [regsub {_(L|R)$} [get_property $cell ref_name] _SL]
+      lappend swapped $name
+    }
+  }
+  return $swapped
+}
+
 if {[dict get $found setup_fault]} {
+  set swapped [faster_flavours]
+  set handle [open $report_dir/eco.txt a]
+  puts $handle "buffers swapped to SLVT: [llength $swapped]"
+  close $handle
   repair_timing -setup -setup_margin $setup_margin
 }
 set hold_start [dict create]

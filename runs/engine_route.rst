@@ -375,3 +375,23 @@ needed and the last 3.7 ps stay open in ``signoff/pending``.
      - at most 35%
 
 ``runs/signoff.csv`` holds R5's figures, written by ``--record``.
+
+Faster flavours on short paths (R8)
+-----------------------------------
+
+Repair did not move the seven input paths of R5, whose cells are two hold
+buffers and the port's input buffer. The ECO now gives the buffers on every
+path short of the setup margin the SLVT flavour of their size, where the
+path's hold at FF keeps the hold margin and 8 ps more. R8 is the ECO run again
+that way on the routed database, with final and views, by hand with the flow's
+scripts (``make`` would have synthesized again, since the RTL's assertions
+had changed meanwhile). It swapped 19 buffers, changed 213 cells in all and
+added 120 hold buffers; the flow read +4.8 ps of setup and +9.3 ps of hold.
+
+The whole sign-off of R8 (``--record``) passed 26 checks and left slack open
+on three endpoints of the same input paths::
+
+    fail setup/func/SS: -0.001145 ns (at least 0), cfg_wdata[9] to u_integrator.access_data[9]_reg/D; 3 of 8498 endpoints miss, by 0.001894 ns in all
+
+Hold at FF stayed at +9.3 ps, the clock at 201 ps mean with 50 ps of skew,
+and DRC, LVS, IR drop (0.50%) and the rest passed as for R5.

@@ -1,13 +1,17 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with the ``func`` constraints, ideal clocks with the
-SRAMs' typical-only views derated by 10% (so the SRAM paths are estimates).
-Hold is at ideal clocks before any hold repair, except in C1, where it is
-after the tree and its hold repair. Overflow is the global
-router's total. No run has reached detailed routing, so there is no DRC count
-yet. Area is the placed standard-cell area without taps and macros.
+Each row is one flow run that decided something. Setup is at the slow corner
+(SS, 0.63 V, 100 C) with the ``func`` constraints, and the SRAMs' typical-only
+views are derated by 10%, so every figure on an SRAM path is an estimate.
+Placement runs are timed with ideal clocks and give hold before any hold
+repair. Clock-tree runs give estimates from placement after their hold
+repair, and global-route runs estimates from the global route. Routed runs
+marked *sign-off* give the figures of ``signoff`` on extracted parasitics,
+with hold at the worst corner (FF). Overflow is the global router's total, and
+DRC the violations that sign-off's deck judges. Area is the standard-cell area
+without taps, fill and macros. The top's figures rest on the engine's timing
+views.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +116,213 @@ yet. Area is the placed standard-cell area without taps and macros.
      -
      - 5,393
      - Top placement
+   * - P10
+     - ``zoom_engine``
+     - placement, 178 um wide, one level of clock gating
+     - -0.4
+     - -0.4
+     - -12.0
+     -
+     -
+     - 4,060
+     - Engine clock tree
+   * - P11
+     - ``zoom_engine``
+     - placement, 183 um wide
+     - 0 (+1.8)
+     - 0
+     - -12.5
+     -
+     -
+     - 4,060
+     - Engine clock tree
+   * - C2
+     - ``zoom_engine``
+     - clock tree, stock on one gate level
+     - -9.4
+     - -261.5
+     - -94.1
+     -
+     -
+     - 4,403
+     - Engine clock tree
+   * - C3
+     - ``zoom_engine``
+     - clock tree, gates on the root, balanced by script
+     - -8.3
+     - -16.1
+     - -19.5
+     -
+     -
+     - 4,360
+     - Engine clock tree
+   * - C6
+     - ``zoom_engine``
+     - clock tree as in the flow
+     - +3.4
+     - 0
+     - -12.4
+     -
+     -
+     - 4,332
+     - Engine clock tree
+   * - R1
+     - ``zoom_engine``
+     - route, no ECO, sign-off timing
+     - -12.4
+     - -35.2
+     - -22.5
+     - 0
+     - 0 router markers, deck not run
+     - 4,411
+     - Engine route, ECO and final
+   * - R2
+     - ``zoom_engine``
+     - final, sign-off
+     - -17.0
+     - -222.7
+     - -13.2
+     - 0
+     - 0
+     - 4,358
+     - Engine route, ECO and final
+   * - R3
+     - ``zoom_engine``
+     - final, sign-off
+     - -20.9
+     - -343.4
+     - -7.2
+     - 0
+     - 0
+     - 4,376
+     - Engine route, ECO and final
+   * - R4
+     - ``zoom_engine``
+     - ECO again with shared input hold, sign-off
+     - -6.1
+     - -15.0
+     - +9.6
+     - 0
+     - 0
+     - 4,373
+     - Engine route, ECO and final
+   * - R5
+     - ``zoom_engine``
+     - ECO again, setup fault below the margin, sign-off
+     - -3.7
+     - -12.4
+     - +9.7
+     - 0
+     - 0
+     - 4,374
+     - Engine route, ECO and final
+   * - R8
+     - ``zoom_engine``
+     - ECO again, SLVT flavour on buffers of short paths, sign-off
+     - -1.1
+     - -1.9
+     - +9.3
+     - 0
+     - 0
+     - 4,374
+     - Engine route, ECO and final
+   * - P5
+     - ``bagworm_spec``
+     - placement after the shared column buses
+     - 0 (+11.7)
+     - 0
+     - +10.0
+     -
+     -
+     - 5,354
+     - Top global route, clock trunk and route
+   * - G4
+     - ``bagworm_spec``
+     - global route, stopped at iteration 29
+     -
+     -
+     -
+     - 9,773 (3-iteration trial)
+     -
+     - 5,354
+     - Top global route, clock trunk and route
+   * - P6
+     - ``bagworm_spec``
+     - placement, south band in a region
+     - -279.3
+     - -5,044
+     - +1.9
+     - 517,730 (3-iteration trial)
+     -
+     - 6,526
+     - Top global route, clock trunk and route
+   * - P7
+     - ``bagworm_spec``
+     - placement, band region with free station gates (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top global route, clock trunk and route
+   * - P8b
+     - ``bagworm_spec``
+     - placement, soft blockages over the row gaps
+     - 0 (+13.6)
+     - 0
+     - +10.1
+     - 0
+     -
+     - 5,354
+     - Top global route, clock trunk and route
+   * - G5
+     - ``bagworm_spec``
+     - global route of the P8b floorplan
+     - -0.3
+     - -0.3
+     - +3.2
+     - 0
+     -
+     -
+     - Top global route, clock trunk and route
+   * - C7
+     - ``bagworm_spec``
+     - clock trunk and register taps
+     - 0 (+6.3)
+     - 0
+     - +3.6
+     -
+     -
+     - 6,018
+     - Top global route, clock trunk and route
+   * - R6
+     - ``bagworm_spec``
+     - route
+     - -7.6
+     - -21.8
+     - +1.6
+     - 0
+     - 0 router markers
+     - 6,074
+     - Top global route, clock trunk and route
+   * - R7
+     - ``bagworm_spec``
+     - final without ECO, sign-off
+     - -77.1
+     - -4,914
+     - -31.5
+     - 0
+     - not judged (deck stopped)
+     - 6,074
+     - Top global route, clock trunk and route
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
 
 Runs P2, G1, P4, G2 and G3 were made from the tree of commit 532495e; S1, P1 and
-P3 from earlier trees of the same day, as their records say.
+P3 from earlier trees of the same day, as their records say. Runs from P10 and
+P5 on were made from the RTL of commit 89f097a, with the flow scripts as they
+were committed after them, except where the records name a change made by
+hand. Flat timing across both levels, from the project's own scripts, is in
+the record Own checks on the final outputs.

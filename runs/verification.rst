@@ -290,3 +290,45 @@ Other weaknesses
 - Accumulator saturation is reached only in the engine bench.
 - The sample latency check has not run on the top's final netlist yet, and
   it counts registers rather than cycles of the clock tree.
+
+After the power-up window and the armed assertions
+--------------------------------------------------
+
+The top bench now starts its stream monitor once ``rst_n`` has been sampled
+low at five edges, and the assertions of the sequencer, the corner turn and
+the collector start after the first reset. On that tree the signoff runs
+``lead_arm_top_mut`` and ``lead_arm_engine_mut`` (``--only coverage,mutants``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``zoom_engine``
+     - 99.7%
+     - 99.5%
+     - 30 of 30
+     - 18 of 20
+   * - ``bagworm_spec``
+     - 99.4%
+     - 99.1%
+     - 30 of 30
+     - 15 of 20
+
+The changed RTL draws a new set of control mutants at the top. Five survive,
+and none of them has a better test yet, which is open work:
+
+* ``collector.sv:151``, bit 0 of the round-robin step index stuck at 1;
+* ``integrator_accumulate.sv:227``, ``upper_pending`` stuck at 0 in engine 6;
+* ``integrator.sv:220``, ``access_read_returned`` stuck at 0 in engine 5;
+* ``corner_turn.sv:110``, the reset of ``done_unity`` stuck inactive in
+  engine 0;
+* ``readout.sv:49``, ``ready_seen_low`` stuck at 1 in engine 2, the survivor
+  that the top cannot see (above).
+
+``gatesim`` (``--only gatesim``) passes all 22 runs on the synthesized and the
+final top netlist from three random starts and from all ones.

@@ -11,15 +11,16 @@ dict set budget orientation MY
 dict set budget pin_arrival_ps 270.0
 dict set budget pin_arrival_window_ps 15.0      ;# over all eight engine pins
 dict set budget pin_driver BUFx2_ASAP7_75t_R    ;# the slew that the engine's constraints assume
-dict set budget engine_latency_ps 240.0
+dict set budget engine_latency_ps 201.0         ;# the routed engine's mean at sign-off (run R8)
 dict set budget engine_spread_ps 40.0
 dict set budget register_match_ps 40.0          ;# the top's mean register arrival against pin plus latency
 
 # PORTS
 # Every boundary path runs between registers on both levels within one cycle. The engine owns
-# its share from the mean arrival at its port registers and the top owns the rest. Minimum
-# delays are 0 on both sides.
+# its share from the mean arrival at its port registers and the top owns the rest. The top
+# delivers every engine input at least 30 ps after that arrival; outputs have a minimum of 0.
 dict set budget engine_share_ps {func 150.0 shift 150.0}
 dict set budget outside_ps {func 738.9 shift 9850.0}
+dict set budget input_minimum_ps 30.0
 dict set budget inputs {rst_n smp_valid smp_frame smp_integ smp_data* cfg_unity rdo_ready cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en scan_in*}
 dict set budget outputs {rdo_pending rdo_valid rdo_last rdo_data* rdo_seq* cfg_done cfg_refused cfg_rdata* sts_overrun scan_out*}

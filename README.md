@@ -9,71 +9,106 @@ power in one of two banks and reads the finished bank out through a per-bin
 gain. A collector merges the eight spectra onto a 64-bit AXI4-Stream output,
 and an AHB-Lite slave on a 250 MHz fabric clock holds the settings and gain
 tables. The block is built in ASAP7 from SystemVerilog with our own Yosys and
-OpenROAD flow. It has about 226,000 cells and 40 SRAMs (five per engine).
+OpenROAD flow. Routed, it has about 287,000 cells (eight engines of 30,855
+and a top of 40,521, taps included) and 40 SRAMs, five per engine.
 
 ![Placed engine](runs/pictures/zoom_engine_place.png)
 
-The design is **not signed off**. This is the trial netlist: both levels are
-synthesized and placed on designed floorplans; clock trees, routing, GDS and
-the full sign-off run come next.
+The design is **not signed off**. Both levels have been routed to GDS and run
+through `signoff` in full once. The engine (run R8) passes every check but
+`slack`, where three input paths miss setup by up to 1.1 ps. The top (run R7,
+routed without its ECO) misses timing, clock and slew checks, and its DRC and
+IR drop were not judged. Every miss stands in `signoff/pending` and in the
+table below.
+
+## RTL freeze and outline
+
+The RTL is frozen at the commit that adds this section (the log's "RTL freeze"
+commit). Since commit 89f097a, from which every database in `runs/` was built,
+only the arming of three assertion blocks has changed, which synthesis drops.
+Synthesis of the frozen RTL gives the same flops, and ABC maps the logic a
+little differently (engine 27,825 cells against 27,742, top 32,041 against
+32,012), so the next build from the checkout differs in detail from the runs
+recorded here. Later changes to the design go through the ECO flow.
+
+The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
+follows from the engine's 183.00 x 109.89 um at 53% utilization, two columns
+of four engines around the 12 um spine, row gaps of 6.2 um and the 35 um
+south band. The specification's section Floorplan derives it.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, which the table of runs in
-`runs/` lists, made from the tree of commit 532495e.
-Figures that depend on the SRAM timing rest on the kit's typical-only SRAM
-views and are estimates.
+Figures name the run that gave them; `runs/runs.rst` lists the runs and their
+records. Figures on SRAM paths rest on the kit's typical-only SRAM views and
+are estimates, as are the power and IR figures, which rest on the SRAMs'
+stated power. Flat figures come from the project's own scripts (`make
+own-checks`) on the top of run R7 with the engine of run R4.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed WNS within about 5% of the period | 888.9 ps, WNS >= -45 ps | engine 0 ps (worst +5.2); top -15.1 ps | P2, P4 |
+| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | -1.1 ps on 3 input paths (sign-off) | R8 |
+| Core clock, hold at FF, engine | slack >= 0 | +9.3 ps (sign-off) | R8 |
+| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -77.1 ps, output setup -40.7 ps, hold -31.5 ps (sign-off) | R7 |
+| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -77.1 ps, hold -31.5 ps | R7 + R4 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 153.5 ps | R7 + R4 |
+| Insertion delay | <= 595 ps | 570.4 ps | R7 + R4 |
+| Engine latency within 25 ps of its budget, every slot | budget 201 ps (R8) | 202.7 to 203.1 ps; the top of R7 was built to the earlier budget of 240 ps | R7 + R4 |
+| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged; sign-off's clock-pin slew at TT: engine 16 ps, top 154.5 ps (limit 60) | R8, R7 |
 | Fine channels per 1,000 cycles, integration length 1 | >= 500 | 500 | top bench, run workload |
-| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 cycles in all eight engines (RTL) | `tb/run_latency_check.sh` |
-| Engine utilization | 53% | 51.3% placed, 53.3% predicted after tree and hold buffers | P2 |
-| Channels between engines | <= 12 um | 12 um spine, 6 um row gaps (floorplan) | P4 |
-| SLVT share | <= 35% | engine 30.4%, top 18.9% (placed) | P2, P4 |
-| Engine global route (R7) | no overflow | 0 | G1 |
-| Top global route (R10) | no overflow | 6,844 after 50 iterations: spine congestion, WNS -2.7 ns with the detours | G3 |
-| Core skew, insertion delay | <= 100 ps, <= 595 ps | not measured: no clock tree yet | |
-| Hold buffers | < 10% of cell area | not measured: no hold repair yet | |
-| Static IR drop | <= 3% per rail | not measured | |
-| Engine latency against its budget | within 25 ps | not measured | |
-| Cells (synthesis) | about 25,000 per engine, 17,000 top | 24,245 per engine, 31,863 top | S1 |
+| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all 128 paths of every engine (`make sample-latency`) | R7 + R4 netlists |
+| Engine utilization | 53% | 52.64% | R4 |
+| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R7 |
+| SLVT share | <= 35% | engine 28.0%, top 15.4% | R4, R7 |
+| Hold buffers | < 10% of cell area | engine 4.0%, top 8.1% | R4, R7 |
+| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | engine 0.50% (VDD), 0.42% (VSS); top not judged | R8 |
+| Global route overflow | 0 | engine 0, top 0 | R8, G5 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top LVS clean, DRC not judged | R8, R7 |
+| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | CI |
+| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R7 + R4 |
+| Scan shift through every chain | every chain | the engine's final database (R4) and the top's with its engines (R7 with R5) pass | R4, R7 |
+| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,737 per engine, 32,004 top | P10, P5 |
 
 ## What is closed and what is open
 
 Closed in this state:
 
-- Specification, interface and design review (R1 to R14), the bit-true model
-  with its tests, and generated test cases.
-- Full RTL of both levels. Benches of both levels pass under `signoff`
-  (`--only lock,design,bench`): eleven top runs and nine engine runs.
-- Coverage: engine 99.7% of lines and 99.5% of branches, top 99.4% and 99.1%.
-  Mutants: engine 30 of 30 and 18 of 20 in control logic, top 30 of 30 and 16
-  of 20 (the run record *Benches, coverage and mutants* lists the survivors).
-- Both levels synthesized, floorplanned, with power grid and scan flops,
-  placed and within 45 ps of the period at SS. `signoff run --early` passes at
-  both levels.
-- Our own checks: the floorplan and scan check, the four-state check and the
-  scan shift simulation at both levels (`make fourstate scan-shift`).
+- Specification, interface, design review (R1 to R15), the bit-true model with
+  its tests, and the RTL of both levels, frozen.
+- Benches of both levels with coverage in CI; mutants as recorded in
+  `runs/verification.rst`.
+- Scan chains stitched by location at both levels, the scan shift check, the
+  four-state check, the sample-latency check on netlists.
+- Engine: one level of clock gating, a scripted tree of 201 ps mean latency
+  (skew 51 ps at the engine), routing, a scripted ECO stage, fill, GDS and
+  the hand-off views (LEF, Liberty at SS, TT and FF, netlist, DEF, SDC, SPEF).
+- Top: the readout and read-data buses shared per spine column (R15), a
+  global route with no overflow, a placed clock trunk with per-slot engine
+  budgets (`flow/bagworm_spec/budgets`), routing and GDS with the engines'
+  layout.
+- The project's own checks for every target that `signoff` does not measure
+  (`make own-checks`), each seen to fail on a bad input (`make
+  own-checks-selftest`, `make sample-latency-selftest`), and `make signoff`.
 
 Open, in `signoff/pending` or below:
 
-- Clock trees, hold repair, routing, GDS and the full sign-off run at both
-  levels. No item of the full run is met yet.
-- The top's global route overflows in the spine (R10): 6,844 after 50
-  iterations, and the detours cost 2.7 ns. The readout and configuration read
-  buses of the eight stations all run down the spine; the next step shares
-  them per column.
-- The engine's first clock tree (run C1) has twice the budgeted latency,
-  because of nested clock gates, and misses hold on its port inputs.
-- The two collector count paths from `m_axis_tready` (-15.1 ps) are within the
-  placement target but not fixed.
-- The top's own logic is 31,863 cells against the estimate of 17,000; the
-  coarse transform's rotators are most of it.
-- The scripts for flat timing, skew and insertion, engine latency against its
-  budget, IR drop, hold-buffer area, utilization and channels after routing,
-  and the 4-cycle latency in the final netlist are not written yet.
+- Engine: three input paths miss setup at SS by up to 1.1 ps.
+- Top: no ECO was run on the routed top. Setup misses by 77.1 ps on the column
+  merge into the collector's FIFO and hold by 31.5 ps at FF, both after 80 ps
+  of clock skew that the extraction showed; three registers in the spine have
+  154.5 ps of clock slew; 14 long sample wires exceed the slew limit.
+- The top's tree was built to an engine latency budget of 240 ps, from the
+  engine tree's estimate. The budgets now hold the routed engine's 201 ps, and
+  the top's tree must be built again to them, which also decides the skew
+  over both levels (153.5 ps).
+- The top's IR drop is not judged: the bump points lie on no M9 strap of the
+  present grid. Its DRC was stopped after 47 of 390 windows (about two hours
+  for the whole deck).
+- The top's gate-level simulation from random starts fails in the engines'
+  RTL assertions before the first reset (fixed in the frozen RTL, see the run
+  records); the top's whole sign-off has not run in one piece, so
+  `runs/signoff.csv` has no top row yet.
+- The signoff command is named below as a tool the project needs; no item of
+  `signoff/pending` is a fault of the command.
 
 ## Layout of the repository
 
@@ -105,14 +140,20 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the benches of both levels under `signoff` (`--only lock,design,bench`)
-and their mutants, the model's tests, the engine flow through placement with
-its constraint, macro, supply, floorplan and scan checks, `signoff run --early`
-at both levels, the engine's scan shift simulation and the four-state check at
-both levels. It takes about 25 minutes on 4 threads from an empty build
-folder.
+It runs the benches of both levels under `signoff` with their coverage
+(`--only lock,design,bench,coverage`) and their mutants, the model's tests,
+the engine flow through placement with its constraint, macro, supply,
+floorplan and scan checks, timing views of the placed engine,
+`signoff run --early` at both levels, the engine's scan shift simulation and
+the four-state check at both levels. It takes about 25 minutes on 4 threads
+from an empty build folder.
 
-Stages run one at a time with `make engine-synth`, `engine-floorplan`,
-`engine-pdn`, `engine-scan`, `engine-place` and the same with `top-`. A stage
-is redone when the content of its inputs changes. `build/` may be a link to a
-cache folder.
+`make signoff` builds both levels from the checkout to GDS (synthesis,
+floorplan, power grid, scan, placement, clock tree, route, ECO, final and
+views), runs the whole sign-off of each level and then the project's own
+checks (`make own-checks sample-latency`). It takes several hours and fails
+where any part fails. Stages also run one at a time with `make engine-synth`,
+`engine-floorplan`, `engine-pdn`, `engine-scan`, `engine-place`,
+`engine-cts`, `engine-route`, `engine-eco`, `engine-final`,
+`engine-abstract` and the same with `top-`. A stage is redone when the
+content of its inputs changes. `build/` may be a link to a cache folder.
