@@ -23,8 +23,8 @@ table below.
 
 ## RTL freeze and outline
 
-The RTL is frozen at the commit that adds this section (the log's "RTL freeze"
-commit). Since commit 89f097a, from which every database in `runs/` was built,
+The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Since
+commit 89f097a, from which every database in `runs/` was built,
 only the arming of three assertion blocks has changed, which synthesis drops.
 Synthesis of the frozen RTL gives the same flops, and ABC maps the logic a
 little differently (engine 27,825 cells against 27,742, top 32,041 against
