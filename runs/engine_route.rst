@@ -395,3 +395,17 @@ on three endpoints of the same input paths::
 
 Hold at FF stayed at +9.3 ps, the clock at 201 ps mean with 50 ps of skew,
 and DRC, LVS, IR drop (0.50%) and the rest passed as for R5.
+
+A wider setup margin (R9)
+-------------------------
+
+R9 ran the same ECO with the engine's setup margin raised from 10 to 15 ps,
+so that repair would aim past the 8 ps by which sign-off reads the input
+paths slower than the flow. The flow read +5.2 ps of setup after it, but the
+whole sign-off found setup at -3.1 ps on five endpoints (8.5 ps in all) of the
+same input paths, worse than R8; the full reroute of the ECO moves these
+paths by a few picoseconds either way. We kept R8: its database, GDS and views
+were restored in ``build/zoom_engine`` and ``runs/signoff.csv``, and the
+margin is back at 10 ps. Closing the last picosecond of these paths needs a
+change that the reroute cannot undo, such as a later clock at their port
+registers within the port-skew limit, which is not tried yet.

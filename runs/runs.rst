@@ -226,6 +226,16 @@ views.
      - 0
      - 4,374
      - Engine route, ECO and final
+   * - R9
+     - ``zoom_engine``
+     - ECO again with a setup margin of 15 ps, sign-off (not kept)
+     - -3.1
+     - -8.5
+     - +9.7
+     - 0
+     - 0
+     - 4,376
+     - Engine route, ECO and final
    * - P5
      - ``bagworm_spec``
      - placement after the shared column buses

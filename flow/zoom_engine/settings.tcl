@@ -53,9 +53,8 @@ set min_clock_routing_layer M4                  ;# clock wires on the wider laye
 
 # REPAIR
 # Flat timing at the top reads hold inside the engine 4 to 6 ps worse than here, so hold is
-# repaired with a margin beyond the uncertainty. Sign-off's extraction reads the input paths
-# about 8 ps slower than the flow's, hence the setup margin.
-set setup_margin 15.0
+# repaired with a margin beyond the uncertainty.
+set setup_margin 10.0
 set hold_margin 10.0
 
 # PLACEMENT
