@@ -340,6 +340,12 @@ after the first reset. With both changes ``gatesim`` (``--only gatesim``,
 the synthesized and R7's final netlist, the engines as RTL) passes all 22
 runs from three random starts and from all ones.
 
+The whole DRC deck then ran on R7's GDS (``--only drc -j 5``, 50 minutes on
+390 of the die's 1,950 windows). It found no violation; 178,141 markers lie in
+18 rules that stock blocks break too and are not judged. The item
+``gds/cells`` fails, since the top's GDS holds the engine's layout of R4 and
+the engine's final GDS is by then R8's.
+
 Flat timing across both levels
 ------------------------------
 

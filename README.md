@@ -17,8 +17,8 @@ and a top of 40,521, taps included) and 40 SRAMs, five per engine.
 The design is **not signed off**. Both levels have been routed to GDS and run
 through `signoff` in full once. The engine (run R8) passes every check but
 `slack`, where three input paths miss setup by up to 1.1 ps. The top (run R7,
-routed without its ECO) misses timing, clock and slew checks, and its DRC and
-IR drop were not judged. Every miss stands in `signoff/pending` and in the
+routed without its ECO) misses timing, clock and slew checks, its IR drop was
+not judged, and its GDS holds the engine layout of an earlier run (R4). Every miss stands in `signoff/pending` and in the
 table below.
 
 ## RTL freeze and outline
@@ -62,7 +62,7 @@ own-checks`) on the top of run R7 with the engine of run R4.
 | Hold buffers | < 10% of cell area | engine 4.0%, top 8.1% | R4, R7 |
 | Static IR drop per rail, both levels together | <= 3% (engine share 1%) | engine 0.50% (VDD), 0.42% (VSS); top not judged | R8 |
 | Global route overflow | 0 | engine 0, top 0 | R8, G5 |
-| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top LVS clean, DRC not judged | R8, R7 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and LVS clean, but its GDS holds an older engine layout | R8, R7 |
 | Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | CI |
 | Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R7 + R4 |
 | Scan shift through every chain | every chain | the engine's final database (R4) and the top's with its engines (R7 with R5) pass | R4, R7 |
@@ -101,12 +101,10 @@ Open, in `signoff/pending` or below:
   the top's tree must be built again to them, which also decides the skew
   over both levels (153.5 ps).
 - The top's IR drop is not judged: the bump points lie on no M9 strap of the
-  present grid. Its DRC was stopped after 47 of 390 windows (about two hours
-  for the whole deck).
-- The top's gate-level simulation from random starts fails in the engines'
-  RTL assertions before the first reset (fixed in the frozen RTL, see the run
-  records); the top's whole sign-off has not run in one piece, so
-  `runs/signoff.csv` has no top row yet.
+  present grid. Its DRC deck found no violation in 390 windows (50 minutes on
+  5 threads), but the GDS holds the engine layout of run R4, not R8's.
+- The top's whole sign-off ran in parts (records in `runs/top_route.rst`),
+  not in one piece, so `runs/signoff.csv` has no top row yet.
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
 
