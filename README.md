@@ -14,18 +14,19 @@ and a top of 40,521, taps included) and 40 SRAMs, five per engine.
 
 ![Placed engine](runs/pictures/zoom_engine_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and run
-through `signoff` in full once. The engine (run R8) passes every check but
-`slack`, where three input paths miss setup by up to 1.1 ps. The top (run R7,
-routed without its ECO) misses timing, clock and slew checks, its IR drop was
-not judged, and its GDS holds the engine layout of an earlier run (R4). Every miss stands in `signoff/pending` and in the
-table below.
+The design is **not signed off**. Both levels have been routed to GDS and
+judged by every check of `signoff`, the engine in one whole run and the top
+in several. The engine (run R8) passes every check but `slack`, where three
+input paths miss setup by up to 1.1 ps. The top (run R7, routed without its
+ECO) misses timing, clock and slew checks, its IR drop was not judged, and
+its GDS holds the engine layout of an earlier run (R4). Every miss stands in
+`signoff/pending` and in the table below.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Since
-commit 89f097a, from which every database in `runs/` was built,
-only the arming of three assertion blocks has changed, which synthesis drops.
+commit 89f097a, from which every database in `runs/` was built, only the
+arming of three assertion blocks has changed, which synthesis drops.
 Synthesis of the frozen RTL gives the same flops, and ABC maps the logic a
 little differently (engine 27,825 cells against 27,742, top 32,041 against
 32,012), so the next build from the checkout differs in detail from the runs
