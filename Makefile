@@ -37,7 +37,7 @@ $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
-$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/final.tcl,$$(wildcard flow/$(2)/*.tcl))
+$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/final.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v

@@ -449,13 +449,13 @@ The fabric clock's tree is small and stays in the south band.
      -
    * - engine pin to its registers and SRAM clock pins (the engine's budgeted
        latency)
-     - 201 ps, spread within 40 ps
+     - 204 ps, spread within 40 ps
      -
    * - top registers
      - same mean as the engines' registers, within 40 ps
      -
    * - insertion delay, any sink
-     - about 490 ps (270 + 201 + 20)
+     - about 495 ps (270 + 204 + 20)
      - 595 ps
    * - skew over all flops and SRAM clock pins, both levels
      - 80 ps (15 + 40, plus 25 for 5% variation on the unshared part)
@@ -503,20 +503,20 @@ Every slot assumes the same clock and port figures, all at SS.
        that of the ``BUFx2_ASAP7_75t_R`` in the engine's constraints
    * - engine latency, from its ``clk`` pin to its registers and SRAM clock
        pins
-     - 201 ps mean, spread within 40 ps
+     - 204 ps mean, spread within 40 ps
    * - mean arrival at the top's own core registers
-     - 471 ps (pin arrival plus engine latency), within 40 ps
+     - 474 ps (pin arrival plus engine latency), within 40 ps
    * - engine's share of each boundary path
      - 150 ps, from the mean arrival at its port registers
    * - top's share, the engine's port delays
      - 738.9 ps in ``func``, 9,850 ps in ``shift``, minimum 30 ps at the
        engine's inputs and 0 at its outputs
 
-The engine latency is the routed engine's mean arrival at sign-off (run R8,
-200.8 ps at SS). The top of run R7 was built to an earlier budget of 240 ps,
-which rested on the engine tree's estimate before routing, so its own
-registers stand about 39 ps after the engines' and the skew over both levels
-reaches 153.5 ps. The top's tree must be built again to this budget.
+The engine latency is the routed engine's mean arrival at its port registers
+at sign-off (run R10, 203.7 ps at SS). The top of run R7 was built to an
+earlier budget of 240 ps, which rested on the engine tree's estimate before
+routing, so its own registers stood about 39 ps after the engines' and the
+skew over both levels reached 153.5 ps.
 
 The pin arrival is about the least that the 440 um from the ``clk`` pin to the
 farthest engine pin allows at SS: each buffer stage costs about 30 ps, and

@@ -409,3 +409,74 @@ were restored in ``build/zoom_engine`` and ``runs/signoff.csv``, and the
 margin is back at 10 ps. Closing the last picosecond of these paths needs a
 change that the reroute cannot undo, such as a later clock at their port
 registers within the port-skew limit, which is not tried yet.
+
+Rebuild from the frozen RTL (R10)
+---------------------------------
+
+R10 is the first engine built by ``make engine-abstract THREADS=8`` from the
+frozen RTL in one go, from synthesis through placement, the scripted tree,
+route, the ECO stage, fill, GDS and the views of each corner. It took 35
+minutes. Synthesis gave 27,820 cells. The tree put the flops at 239.9 ps mean
+from the clock port at SS with 55.8 ps of spread (estimate from placement),
+and the five SRAM clock pins at 235.7 to 270.2 ps.
+
+Unlike R3 to R9, the tree and route stages repaired hold against the 30 ps
+minimum input delay from the start, so the input paths carry fewer hold
+buffers. The route ended with no router marker and no overflow. The ECO read,
+on the flow's extraction::
+
+    before  setup_ps 6.6  hold_ps -4.8  electrical 19
+    buffers swapped to SLVT: 3
+    edits   changed_cells 280  rerouted_nets 531  hold_buffers 229
+    after   setup_ps 8.5  hold_ps 8.2  electrical 0
+
+The first whole sign-off (``signoff run -j 6 signoff/zoom_engine.toml
+--record``) failed only because the pending row for the engine's slack no
+longer matched a miss::
+
+    fail pending/*: nothing fails under the pending row zoom_engine:slack: remove the row
+
+With the row removed, the second whole run (``--record``, 9 minutes on 5
+threads) ended::
+
+    SIGNOFF PASS zoom_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: R10 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R10
+     - Target
+   * - setup WNS at SS
+     - -1.1 ps (3 input endpoints)
+     - +3.1 ps (``smp_data[1]``)
+     - 0
+   * - hold WNS at FF
+     - +9.3 ps
+     - +8.2 ps (an SRAM input, estimate)
+     - 0
+   * - mean arrival at the port registers at SS, skew, port skew, clock-pin slew
+     - 201 ps, 50 ps, 37 ps, 16 ps
+     - 203.7 ps, 46.8 ps, 30.3 ps, 16.1 ps
+     - 201 ps budget, 100 ps (both levels), 44.4 ps, 60 ps
+   * - router markers, DRC, LVS
+     - 0, 0, clean
+     - 0, 0 (12,304 markers in rules that stock blocks break), clean
+     - 0
+   * - power, static IR drop
+     - 31.5 mW, 0.50% VDD
+     - 31.5 mW (estimate), 0.52% VDD, 0.65% VSS
+     - drop at most 1.0%
+   * - cells with taps, cell area, SLVT share
+     - 30,855, 4,374 um2, 28.0%
+     - 31,267, 4,400 um2, 26.6%
+     - SLVT at most 35%
+   * - mutants (all, control), coverage (lines, branches)
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20; 99.7%, 99.5%
+     - 85%, 70%; 90%
+
+The mean arrival at the port registers, 203.7 ps, is the engine latency that
+the top's budgets now assume (204 ps). ``runs/signoff.csv`` holds R10's
+figures.

@@ -236,6 +236,16 @@ views.
      - 0
      - 4,376
      - Engine route, ECO and final
+   * - R10
+     - ``zoom_engine``
+     - whole flow by make from the frozen RTL, sign-off PASS
+     - +3.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,400
+     - Engine route, ECO and final
    * - P5
      - ``bagworm_spec``
      - placement after the shared column buses
