@@ -231,6 +231,98 @@ foreach inst $clock_structure {
   $inst setPlacementStatus FIRM
 }
 set_propagated_clock [all_clocks]
+
+# LONG LEAVES
+# A clock gate whose registers lie both in the band and beside the engine rows gets leaves
+# that reach 120 um, and their clock pins broke the clock slew limit. Sinks beyond the reach
+# below take a buffer of their own, one for each group of nearby sinks. It is driven from the
+# leaf's net or from a net up the leaf's buffer chain, whichever brings it closest to the
+# leaf's own arrival, so that the extra stage and the long wire add no skew.
+set leaf_reach 40.0                             ;# um from the leaf buffer, Manhattan
+set group_reach 20.0                            ;# um from the group's first sink
+set reach_cell BUFx4_ASAP7_75t_SL
+set reach_buffers 0
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# The trunk and the taps take no new load, which would move the engine pins.
+set trunk_names [lmap inst $clock_structure {$inst getName}]
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [is_repeater [[$net getFirstOutput] getInst]]} {
+    dict set leaf_nets [$net getName] $net
+  }
+}
+foreach net [dict values $leaf_nets] {
+  set leaf [inst_center [[$net getFirstOutput] getInst]]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set here [inst_center $inst]
+    if {[distance $leaf $here] <= $leaf_reach} {
+      continue
+    }
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {[distance [lindex $groups $i 0] $here] <= $group_reach} {
+        lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $here [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign [center [lmap iterm [lindex $group 1] {$iterm getInst}]] x y
+    set name clk_reach$reach_buffers
+    set reach_inst [place_clock_buffer $name $reach_cell $x $y]
+    set reach_net [clock_net ${name}_clk]
+    [$reach_inst findITerm Y] connect $reach_net
+    foreach iterm [lindex $group 1] {
+      $iterm disconnect
+      $iterm connect $reach_net
+    }
+    set candidates [list $net]
+    set up $net
+    while {[llength $candidates] < 4 && [is_repeater [[$up getFirstOutput] getInst]]} {
+      set up [[[[$up getFirstOutput] getInst] findITerm A] getNet]
+      if {$up eq "NULL" || [$up getFirstOutput] eq "NULL" || [[[$up getFirstOutput] getInst] getName] in $trunk_names} {
+        break
+      }
+      lappend candidates $up
+    }
+    set leaf_output [get_pins [[[$net getFirstOutput] getInst] getName]/Y]
+    set input [$reach_inst findITerm A]
+    set best {}
+    foreach candidate $candidates {
+      $input connect $candidate
+      estimate_parasitics -placement
+      set gap [expr {abs([get_property [get_pins $name/Y] arrival_max_rise] - [get_property $leaf_output arrival_max_rise])}]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $candidate $gap]
+      }
+      $input disconnect
+    }
+    $input connect [lindex $best 0]
+    puts [format "%s: %d sinks of %s, from %s, %.1f ps from the leaf's output" $name \
+      [llength [lindex $group 1]] [$net getName] [[lindex $best 0] getName] [lindex $best 1]]
+    incr reach_buffers
+  }
+}
+puts "Clock buffers for sinks beyond the leaves' reach: $reach_buffers"
 estimate_parasitics -placement
 
 # REGISTER ARRIVAL
@@ -344,6 +436,38 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# INPUT PORT BUFFERS
+# The floorplan buffers the ports before scan stitching, when the scan inputs drive nothing,
+# and skips scan_en, which is under case analysis. The stitcher then joins each scan input
+# straight to its first flop. Every input that drives anything but a single buffer gets
+# one here, beside its pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]])} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [expr {[microns [[$block getCoreArea] yMin]] + 0.5 * $row_height}]
+  set load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load_pins -location [list $x $y] \
+    -buffer_name input_buffer -net_name input_buffer_net
+  incr input_buffers
+}
+puts "Input port buffers: $input_buffers"
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 set placed {}
@@ -391,6 +515,12 @@ puts $handle ""
 puts $handle [format "%-32s %6.1f" "engine latency, budgeted" $engine_latency]
 puts $handle [format "%-32s %6.1f" "engine registers, budgeted" $register_target]
 puts $handle [format "%-32s %6.1f" "core flops, mean" [mean [arrivals $core_flop_pins]]]
+set register_times [concat [arrivals $core_flop_pins] [lmap time [arrivals $engine_clock_pins] {expr {$time + $engine_latency}}]]
+puts $handle [format "%-32s %6.1f" "core flops and engines, spread" [spread $register_times]]
+puts $handle [format "%-32s %6.1f" "core flops and engines, latest" [tcl::mathfunc::max {*}$register_times]]
+set clock_slews [lmap pin [concat $core_flop_pins [flop_clock_pins hclk]] {get_property $pin slew_max_rise}]
+puts $handle [format "%-32s %6.1f" "flop clock slew, worst" [tcl::mathfunc::max {*}$clock_slews]]
+puts $handle [format "%-32s %6d" "clock buffers beyond leaves" $reach_buffers]
 set gate_delays 0
 dict for {group count} $delay_counts {
   if {$group in {band spine}} {

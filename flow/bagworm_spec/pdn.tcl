@@ -8,8 +8,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 {*}$strap5
 add_pdn_stripe -grid core -layer M6 {*}$strap6
 add_pdn_stripe -grid core -layer M7 {*}$strap7
-add_pdn_stripe -grid core -layer M8 {*}$strap8
-add_pdn_stripe -grid core -layer M9 {*}$strap9
+foreach strap $strap8 {
+  add_pdn_stripe -grid core -layer M8 {*}$strap
+}
+foreach strap $strap9 {
+  add_pdn_stripe -grid core -layer M9 {*}$strap
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -49,8 +49,18 @@ set rail_pitch 0.54
 set strap5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-set strap8 {-width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0}
-set strap9 {-width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0}
+# The M9 straps run under the bumps' columns, VDD at x = 22.5 + 50i and VSS at 47.5 + 50i, and
+# the M8 straps along their rows, VDD at y = 15.5 + 50j and VSS at 40.5 + 50j. A second set with
+# the rails swapped lies 12.5 um before each, so that straps stand 12.5 um apart as before.
+# Offsets run from the core's edge, 1.08 um inside the die, to a strap's center line.
+set strap8 {
+  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 14.42 -starts_with POWER}
+  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 1.92 -starts_with GROUND}
+}
+set strap9 {
+  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 21.42 -starts_with POWER}
+  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 8.92 -starts_with GROUND}
+}
 
 # ROUTING
 set min_routing_layer M2
