@@ -5,10 +5,12 @@ The benches were written from the specification and the interface, apart from
 the RTL, and compare whole spectra with the reference model's per-frame
 power, applying accumulation and gains themselves. The engine's figures below
 are from ``signoff run --only bench,coverage,mutants`` on the tree of commit
-0ec3912, and no engine file has changed since. The top's figures are from the
-signoff runs ``verif_top2`` (``--only lock,design,bench,coverage``) and
-``verif_top_mut2`` (``--only mutants``) on commit 89f097a, which shares the
-read buses, with the top bench as it stands in this record.
+0ec3912. The engine's RTL changed since only in its assertions, and the run
+``lead_arm_engine_mut`` repeated the same figures (see the last section). The
+top's figures are from the signoff runs ``verif2_top`` (``--only
+lock,design,bench,coverage``) and ``verif2_top_mut`` (``--only mutants``) on
+the tree of commit d58ea85, whose RTL is the one frozen at commit a888d32,
+with the top bench as it stands in this record.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +35,15 @@ read buses, with the top bench as it stands in this record.
      - 99.1%
      - 30 of 30 (limit 26)
      - 16 of 20 (limit 14)
-     - 6.4
+     - 6.1
 
-In both mutant runs of the top 2 more control mutants were proved to change
-no output. Before the bench change below, the same tree passed the runs
-``verif_top`` and ``verif_top_mut`` with the same coverage and mutant
-figures. The draw is the same in both, and its mutants in the changed station,
-collector and gain access logic were all caught, so the shared buses left no
-new survivor.
+On commit 89f097a the runs ``verif_top2`` and ``verif_top_mut2`` gave the same
+coverage, 30 of 30 and 16 of 20. In both mutant runs of that commit 2 more
+control mutants were proved to change no output. Before the bench change
+below, the same tree passed the runs ``verif_top`` and ``verif_top_mut`` with
+the same coverage and mutant figures. The draw is the same in both, and its
+mutants in the changed station, collector and gain access logic were all
+caught, so the shared buses left no new survivor.
 
 Mutants that Yosys's reading did not simulate
 ---------------------------------------------
@@ -59,12 +62,15 @@ Yosys proved the new modules equal to the old ones. The mutants then ran.
 Survivors
 ---------
 
-Before the last bench changes the engine left 1 of 30 and 3 of 20, and the top
-2 of 30 and 5 of 20. New checks caught ``readout.sv:213`` (lost reset of
-``rdo_valid``), ``corner_turn.sv:46`` (a transform started early, seen in the
-spectrum latency), ``gain_access_fabric.sv:70`` (a gain request that does not
-wait for the acknowledge to fall, reached with back-to-back accesses and a
-slow core clock), ``gain_multiplier.sv:47`` (the gain's saturation value) and
+This section covers the draw of the runs on commit 89f097a and before. The
+armed RTL draws other control mutants at the top, which the section *Survivors
+of the present draw* covers. Before the last bench changes the engine left 1
+of 30 and 3 of 20, and the top 2 of 30 and 5 of 20. New checks caught
+``readout.sv:213`` (lost reset of ``rdo_valid``), ``corner_turn.sv:46`` (a
+transform started early, seen in the spectrum latency),
+``gain_access_fabric.sv:70`` (a gain request that does not wait for the
+acknowledge to fall, reached with back-to-back accesses and a slow core
+clock), ``gain_multiplier.sv:47`` (the gain's saturation value) and
 ``ahb_slave.sv:79`` (the reset value of ``hreadyout``). Those left:
 
 .. list-table::
@@ -94,8 +100,10 @@ slow core clock), ``gain_multiplier.sv:47`` (the gain's saturation value) and
        launches no beat on it (see *Shared read buses*). The engine bench's
        ``stale`` run covers the rule.
 
-The first two change no output for any legal input. The others are weaknesses
-of the top bench that remain.
+The first two change no output for any legal input. The others were
+weaknesses of the top bench. Of these, ``collector.sv:151``,
+``integrator.sv:220``, ``corner_turn.sv:110`` and ``readout.sv:49`` are drawn
+again, and the section *Survivors of the present draw* gives their outcome.
 
 Shared read buses
 -----------------
@@ -123,7 +131,7 @@ would see them.
 - The ``registers`` run reads a gain word of every engine, in both columns,
   and compares it with the value written.
 
-The switches that run ``verif_top2`` counted:
+The switches that run ``verif2_top`` counted:
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +149,8 @@ The switches that run ``verif_top2`` counted:
      - 18
      - 1
    * - ``overrun``
-     - 30
-     - 24
+     - 131
+     - 99
      - 13
    * - ``gains``
      - 42
@@ -200,10 +208,11 @@ round, moved by one cycle a round across the cycle at which its next bank
 became ready. Where it ended one cycle before, the engine did start its next
 readout on the stale ready. Its first launch comes about 7 cycles after a
 start, when the ready had fallen, so it launched nothing on the stale ready
-and waited for its turn. The only change at the ports was a gap of 6 cycles
-instead of 13 before that engine's next packet, which neither the interface
-nor the bench bounds. Such a run cannot tell the mutant from the design, so it
-is not in the bench.
+and waited for its turn. The stream showed only a gap of 6 cycles instead of
+13 before that engine's next packet, which neither the interface nor the bench
+bounds. The engine counts as reading from that start, though, and refuses a
+GAIN access while it waits, which the interface forbids. The overrun run now
+makes this visible (see *Survivors of the present draw*).
 
 Sample latency in the netlists
 ------------------------------
@@ -290,6 +299,12 @@ Other weaknesses
 - Accumulator saturation is reached only in the engine bench.
 - The sample latency check has not run on the top's final netlist yet, and
   it counts registers rather than cycles of the clock tree.
+- The late-end sweep exercises engine 2 alone, and its first lead was set from
+  a simulation of the RTL. A change of the readout's timing that moves the
+  drop outside rounds 6 to 24 fails the run, and the lead must then be set
+  again.
+- Three survivors of the present draw are argued from the specification and
+  backed by scratch assertions over the bench's runs, not by a proof.
 
 After the power-up window and the armed assertions
 --------------------------------------------------
@@ -319,16 +334,114 @@ gave:
      - 30 of 30
      - 15 of 20
 
-The changed RTL draws a new set of control mutants at the top. Five survive,
-and none of them has a better test yet, which is open work:
-
-* ``collector.sv:151``, bit 0 of the round-robin step index stuck at 1;
-* ``integrator_accumulate.sv:227``, ``upper_pending`` stuck at 0 in engine 6;
-* ``integrator.sv:220``, ``access_read_returned`` stuck at 0 in engine 5;
-* ``corner_turn.sv:110``, the reset of ``done_unity`` stuck inactive in
-  engine 0;
-* ``readout.sv:49``, ``ready_seen_low`` stuck at 1 in engine 2, the survivor
-  that the top cannot see (above).
+The changed RTL draws a new set of control mutants at the top, and five of
+them survived that run. The next section gives what became of them.
 
 ``gatesim`` (``--only gatesim``) passes all 22 runs on the synthesized and the
 final top netlist from three random starts and from all ones.
+
+Survivors of the present draw
+-----------------------------
+
+The run ``verif2_top_mut`` simulates the same mutated netlist as
+``lead_arm_top_mut``, so its draw is the same. It caught 30 of 30 and 16 of 20
+control mutants, and proved 1 more control mutant to change no output, as
+before. For each of the five survivors of ``lead_arm_top_mut`` we worked out
+from the specification what it changes at the top's ports. We then wrote the
+mutant by hand into a scratch copy of the RTL, in the one engine of the draw,
+and ran the bench on it. The scratch copies and their logs are not kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Mutant
+     - What it changes
+     - Outcome
+   * - ``readout.sv:49``, ``ready_seen_low`` stuck at 1 in engine 2
+     - The engine starts a spectrum on a ready that is still high from its
+       last one, if its next bank completes in the three cycles after its
+       last beat, before that ready falls. From that start it counts as
+       reading, so it refuses a GAIN access while it waits for its turn. The
+       interface refuses an access only from the start of a readout, and an
+       engine starts only after it has seen ``rdo_ready`` low.
+     - Caught in ``verif2_top_mut`` by the ``overrun`` run, through its
+       late-end sweep (below). The scratch copy fails in rounds 8, 9 and 10
+       of the sweep, and the RTL passes.
+   * - ``integrator.sv:220``, ``access_read_returned`` stuck at 0 in engine 5
+     - A readout that waits for a GAIN read starts in the cycle in which the
+       read data returns, one cycle early. The data is taken in that cycle and
+       the readout's first gain read reaches the SRAM two cycles later, so the
+       access, its answer and the spectrum's gains stay the same. The spectrum
+       leaves one cycle earlier.
+     - Survives. No bench written from the interface can see it, since neither
+       document fixes the stream's timing to the cycle or the delay that an
+       access adds to a readout.
+   * - ``collector.sv:151``, bit 0 of the fourth round-robin step's index
+       stuck at 1
+     - With an even current engine, the fourth step looks at engine current+5
+       instead of current+4. This matters only where engines current+1 to
+       current+3 are not pending and another engine is.
+     - Survives, and no input reaches it. All engines complete their
+       integrations in the same cycle, and an engine's ``rdo_pending`` falls
+       only with its first beat, which needs the collector's ready. The
+       pending engines are therefore always those not yet served since the
+       last completion, a run that starts at the engine after the one just
+       served, and where that engine is not pending none is.
+   * - ``integrator_accumulate.sv:227``, the hold of ``upper_pending`` lost
+       in engine 6
+     - An upper word write that is not granted in its first cycle is lost.
+     - Survives, and no input reaches it. Detection reads one word per two
+       cycles and detects one bin a cycle in a fixed order, so the
+       accumulation's reads and writes take fixed slots, and an upper word's
+       write never meets a read or a lower word's write.
+   * - ``corner_turn.sv:110``, lost reset of ``done_unity`` in engine 0
+     - The gain bypass tag of the last completed frame keeps its value through
+       a core reset.
+     - Survives, and no input reaches it. The sequencer takes the tag only at
+       the last stage of a transform. A transform starts only at a frame end,
+       which loads the tag at the same edge, and a core reset returns the
+       sequencer to idle, so the value from before the reset is never read.
+
+Scratch runs back the last four rows.
+
+- A copy of the RTL with assertions on the three conditions above (the step
+  4 mutant picks another engine, an upper word write waits, the sequencer
+  takes the tag before a frame end since the reset) passed all 11 runs. Over
+  the runs the collector made 473 choices, none of them past the next engine,
+  the engines made 36,352 upper word writes, and the sequencers took the tag
+  568 times.
+- The copies with the mutants of ``collector.sv:151``,
+  ``integrator_accumulate.sv:227``, ``corner_turn.sv:110`` and
+  ``integrator.sv:220`` pass all 11 runs.
+- A scratch run stalled the stream at engine 4's last beats, so that the
+  collector had chosen engine 5 but held its ready low, sent a GAIN read to
+  engine 5 and let the stream go 9 to 48 cycles after the start of the read's
+  address phase, one round each. The RTL and the copy with the mutant of
+  ``integrator.sv:220`` gave the same responses in all 40 rounds (3 refused,
+  37 performed), and both passed the bench's checks of every spectrum. In 3
+  rounds the mutant's first beat of engine 5 came one cycle earlier. The run
+  compared only these times and the responses.
+
+Late-end sweep
+~~~~~~~~~~~~~~
+
+After its hold-off the ``overrun`` run holds engine 2's spectrum at its 244th
+beat in each round and lets it go shortly before the round's mark. The marks
+lie one frame apart and count whole frames from the first beat of the run, so
+each stands a fixed number of cycles from the completion of the engines' next
+integration. The first round lets engine 2 go 35 cycles before its mark, and
+each later round one cycle closer. The other engines are served while engine 2
+waits, then the run writes and reads back a gain word of engine 2 while engine
+4 is read, and it reads OVERRUN. Engine 2 must accept the write in
+every round. The sweep ends in the round where engine 2 drops an integration,
+and the run fails unless that happens between rounds 6 and 24. In
+``verif2_top`` it happened in round 11, and the three rounds before it are
+those in which the stale ready met the new bank.
+
+The sweep adds about 100 us of simulated time to the run. All 11 runs
+together took 6.1 s of simulation in ``verif2_top``. With the sweep in the
+bench, the run ``verif2_top_gatesim`` (``--only gatesim``) passed all 22 runs
+on the synthesized and the final top netlist, and on both netlists and from
+all four starts the drop came in round 11.

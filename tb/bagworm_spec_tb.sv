@@ -382,8 +382,8 @@ module bagworm_spec_tb;
   int     ready_mode = READY_ALWAYS;
   bit     ready_level = 1'b1;
   int     ready_run = 0;
-  longint hold_from [8];
-  longint hold_to [8];
+  longint hold_from [32];
+  longint hold_to [32];
   int     holds = 0;
 
   always @(posedge clk) begin
@@ -1236,6 +1236,75 @@ module bagworm_spec_tb;
     wait_for_spectra(0, 5, 9 * FRAME_CYCLES);
   endtask
 
+  // Engine 2's spectrum is held near its end in every round and released one cycle later each time, so
+  // that its last beat moves across the cycle at which its next bank completes. While the engines after
+  // it are read, engine 2 waits for its turn and must take a GAIN access. Where its last beat came just
+  // before the completion, its ready was still high when the new bank arrived, and an engine that
+  // started on that stale ready would refuse the access. The rounds are timed from the first beat of the
+  // run, one integration of one frame apart.
+  localparam int LATE_ENGINE = 2;
+  localparam int LATE_HOLD_BEAT = 244;
+  localparam int LATE_FIRST_LEAD = 36;   // release before the round's completion mark, first round
+  localparam int LATE_ROUNDS = 24;
+
+  // A seq of -1 takes a packet of any integration.
+  task automatic wait_packet_beat(input int engine, input int seq, input int at_beat);
+    while (!(beat >= at_beat && packet_engine[open_slot] == engine && (seq < 0 || packet_seq[open_slot] == seq)))
+      @(posedge clk);
+  endtask
+
+  task automatic late_end_sweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit refused;
+    longint first_offer;
+    longint mark;
+    int first_integration;
+    int integration;
+    int boundary_round;
+    int word;
+
+    first_offer = first_beat_cycle[0][0];
+    first_integration = int'((cycle - first_offer) / FRAME_CYCLES) + 2;
+    boundary_round = -1;
+    for (int round = 1; round <= LATE_ROUNDS && boundary_round < 0; round++) begin
+      integration = first_integration + round - 1;
+      mark = first_offer + longint'(integration + 1) * FRAME_CYCLES;
+      wait_packet_beat(LATE_ENGINE, integration, LATE_HOLD_BEAT);
+      @(negedge clk);
+      hold_from[holds] = cycle + 1;
+      hold_to[holds] = mark - LATE_FIRST_LEAD + round;
+      holds++;
+
+      // the second engine after it, once the held spectrum has ended
+      while (cycle < hold_to[holds - 1] + 100)
+        @(posedge clk);
+      wait_packet_beat((LATE_ENGINE + 2) % ENGINES, -1, 32);
+      @(negedge hclk);
+      word = (13 * round) % BEATS;
+      value = next_random(host_random);
+      gain_write(LATE_ENGINE, word, value, refused);
+      if (refused)
+        fail($sformatf("gain write to engine %0d refused while engine %0d is read and engine %0d waits (round %0d)",
+                       LATE_ENGINE, packet_engine[open_slot], LATE_ENGINE, round));
+      else
+        gain_read_retry(LATE_ENGINE, word);
+
+      reg_read(REG_OVERRUN, data);
+      if (data[LATE_ENGINE])
+        boundary_round = round;
+      reg_write(REG_OVERRUN, 32'h0000_00FF);
+      $display("note: round %0d released engine %0d %0d cycles before the completion mark of integration %0d, OVERRUN 0x%02h",
+               round, LATE_ENGINE, LATE_FIRST_LEAD - round, integration + 1, data[7:0]);
+    end
+    if (boundary_round < 0)
+      fail($sformatf("engine %0d never dropped an integration; its last beat did not reach the completion", LATE_ENGINE));
+    else if (boundary_round < 6)
+      fail($sformatf("engine %0d dropped an integration in round %0d; the sweep starts too close to the completion",
+                     LATE_ENGINE, boundary_round));
+    wait_for_spectra(0, first_integration + boundary_round + 1, 4 * FRAME_CYCLES);
+  endtask
+
   task automatic run_overrun();
     logic [31:0] data;
     bit refused;
@@ -1273,6 +1342,8 @@ module bagworm_spec_tb;
     reg_expect(REG_OVERRUN, 32'hFFFF_FFFF, data & ~32'h5A, "OVERRUN after clearing four bits");
     reg_write(REG_OVERRUN, 32'hFFFF_FFFF);
     reg_expect(REG_OVERRUN, 32'hFFFF_FFFF, 32'h0, "OVERRUN after clearing");
+
+    late_end_sweep();
   endtask
 
   // Expects an ERROR response and no change to the settings registers.
