@@ -294,3 +294,12 @@ signoff: engine-abstract top-final
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) sample-latency || status=1; \
 	exit $$status
+
+# LAYOUT PICTURES
+# Routing layers and the outline of each level's final GDS.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+.PHONY: gds-pictures
+gds-pictures:
+	mkdir -p runs/pictures
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(ENGINE_FINAL)/$(ENGINE).gds runs/pictures/$(ENGINE)_gds.png --layers 30,40,50,60,100
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(TOP_FINAL)/$(TOP).gds runs/pictures/$(TOP)_gds.png --layers 50,60,70,100

@@ -382,9 +382,21 @@ set register_target [expr {[mean [arrivals $engine_clock_pins]] + $engine_latenc
 # corner to corner.
 set pad_cell BUFx4_ASAP7_75t_SL
 set max_delays 24
+# The tree builder clones a clock gate whose registers lie far apart, so the gates are
+# found again here rather than taken from the list made before the tree.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_property $clock name}]
+  if {"clk" in $clocks} {
+    lappend clock_gates [$inst getName]
+  }
+}
 set groups [dict create band [list clk_band A] spine [list $spine_taps A]]
-foreach iterm $gate_sinks {
-  dict set groups [[$iterm getInst] getName] [list [list [[$iterm getInst] getName]] CLK]
+foreach gate $clock_gates {
+  dict set groups $gate [list [list $gate] CLK]
 }
 set group_pins [dict create]
 dict for {group tap_pin} $groups {
@@ -529,7 +541,7 @@ dict for {group count} $delay_counts {
     incr gate_delays $count
   }
 }
-puts $handle [format "%-32s %6d" "delay buffers, [llength $gate_sinks] clock gates" $gate_delays]
+puts $handle [format "%-32s %6d" "delay buffers, [llength $clock_gates] clock gates" $gate_delays]
 puts $handle ""
 puts $handle "slot  instance   pin arrival  budget  pin slew"
 dict for {slot budget} $engine_budgets {
