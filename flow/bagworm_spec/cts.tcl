@@ -225,6 +225,15 @@ set register_tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $register_root_cell -buf_list $register_tree_cells \
   -sink_clustering_enable -dont_use_dummy_load
 
+# The builder gives the tree's root nets double spacing. In the spine, which the trunk
+# shares with every bus to the stations, global routing dropped that rule net by net and
+# started its congestion rounds again each time, without converging in four rounds.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Legal places for the trunk and the taps before they are measured. They stay there.
 detailed_placement
 foreach inst $clock_structure {

@@ -65,7 +65,10 @@ set strap9 {
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
-set routing_adjustment 0.25                      ;# share of each layer's tracks held back at global route
+# The spine carries the trunk and every bus between the band and the stations. At a quarter
+# of its tracks held back, global routing needed 40 to 50 rounds there and detoured the
+# spine's nets by hundreds of microns.
+set routing_adjustment 0.15                      ;# share of each layer's tracks held back at global route
 set min_clock_routing_layer M4                  ;# clock wires on the wider layers, as the tree was priced
 
 # REPAIR
