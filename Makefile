@@ -37,7 +37,7 @@ $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
-$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/final.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
+$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/route.tcl %/final.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -101,10 +101,12 @@ $(1)-route: $$($(1)_DIR)/7_route.odb
 $(1)-eco: $$($(1)_DIR)/8_eco.odb
 $(1)-final: $$($(1)_DIR)/final/$(2).lef
 
+# The top repairs before its global route, so it has a route script of its own.
+$(1)_ROUTE_TCL := $$(firstword $$(wildcard flow/$(2)/route.tcl) flow/route.tcl)
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/stamps/cts FORCE
-	@$(STAMP) $$@ $$< flow/route.tcl
+	@$(STAMP) $$@ $$< $$($(1)_ROUTE_TCL)
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/6_cts.odb
-	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/route.log; false)
+	$$($(1)_ENV) $(OPENROAD) $$($(1)_ROUTE_TCL) > $$($(1)_DIR)/logs/route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/route.log; false)
 
 # With no fault left on the routed database the ECO writes it unchanged.
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/stamps/route FORCE
@@ -114,10 +116,12 @@ $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/stamps/eco $$($(1)_DIR)/7_route.odb
 
 # The top's final stage also streams the engines' layout, so it has a script of its own.
 $(1)_FINAL_TCL := $$(firstword $$(wildcard flow/$(2)/final.tcl) flow/final.tcl)
+# $(1)_FINAL_SOURCE=7_route streams the routed database without the ECO (top only).
+$(1)_SOURCE := $$(or $$($(1)_FINAL_SOURCE),8_eco)
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/stamps/eco FORCE
-	@$(STAMP) $$@ $$< $$($(1)_FINAL_TCL) flow/stream.py
-$$($(1)_DIR)/9_final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/8_eco.odb
-	$$($(1)_ENV) $(OPENROAD) $$($(1)_FINAL_TCL) > $$($(1)_DIR)/logs/final.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/final.log; false)
+	@$(STAMP) $$@ $$< $$($(1)_FINAL_TCL) flow/stream.py $$(if $$($(1)_FINAL_SOURCE),--value FINAL_SOURCE=$$($(1)_FINAL_SOURCE))
+$$($(1)_DIR)/9_final.odb: $$($(1)_DIR)/stamps/final $$($(1)_DIR)/$$($(1)_SOURCE).odb
+	$$($(1)_ENV) FINAL_SOURCE=$$($(1)_SOURCE) $(OPENROAD) $$($(1)_FINAL_TCL) > $$($(1)_DIR)/logs/final.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/final.log; false)
 
 # Timing views are written one corner a session, from the final database.
 $$($(1)_DIR)/stamps/views: $$($(1)_DIR)/stamps/final FORCE

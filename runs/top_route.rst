@@ -406,3 +406,124 @@ Open points
         LEVEL_DIR=build/bagworm_spec THREADS=4 SDC_FILE=constraints/bagworm_spec_func.sdc \
         ENGINE_ABSTRACT_DIR=build/zoom_engine/abstract FINAL_SOURCE=7_route \
         openroad -no_init -no_splash -threads 4 -exit flow/bagworm_spec/final.tcl
+
+Rebuild from the frozen RTL
+---------------------------
+
+The top was built again by ``make top-final THREADS=8`` from the frozen RTL
+(32,041 cells at synthesis), with the engine of run R10 in
+``build/zoom_engine/abstract`` and three changes to the top's scripts made
+before it:
+
+* The M8 and M9 mesh follows the bump rows and columns of ``[power]``. On
+  R7's grid none of the 399 feed points lay on an M9 strap of its net; on
+  the new grid all do (an odb query over the pdn stage's database), and
+  ``check_power_grid`` finds both nets connected.
+* The tree gives a buffer of its own to any group of sinks more than 40 um
+  from its leaf buffer. On R7, one leaf behind a clock gate reached 120 um to
+  three ``u_gain_core.engine`` registers in the spine, which sign-off read at
+  154.5 ps of clock slew at TT (limit 60). A trial of the tree on the placed
+  top took the worst flop clock slew from 121.5 to 41.1 ps at SS (estimates).
+* Every non-clock input that drives anything but a single buffer gets a port
+  buffer after the tree. The floorplan buffers the ports before scan
+  stitching, when the scan inputs drive nothing, so ``scan_in[8]`` reached a
+  flop directly in R7.
+
+Tree (C8)
+~~~~~~~~~
+
+The first tree on the new placement left 41 registers of the router's
+configuration 125 ps early (flop spread 145.9 ps at SS). The tree builder had
+cloned their clock gate, since its registers lie both in the band and in the
+spine, and the padding step took its gates from a list made before the tree,
+so the clone got no delay buffers. The step now finds the gates after the
+tree. C8 then gave, at SS from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C8
+     - Budget or limit
+   * - engine clock pins
+     - 265.4 to 266.2 ps
+     - 270 ps, within 15 ps
+   * - top's flops, mean and range
+     - 473.7 ps, 457.1 to 493.0 ps
+     - 471 ps (pin plus 204), within 40 ps
+   * - spread over the top's flops and the engines' registers
+     - 35.9 ps
+     - 100 ps (with variation)
+   * - worst flop clock slew
+     - 30.6 ps
+     - 60 ps at sign-off
+   * - hold buffers at the tree
+     - 4,087
+     -
+
+Global route in the route stage (G6, G7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage's global routing on C8 (G6) did not converge. It ran 100
+rounds, dropped the tree's double spacing on one net, and started again, four
+times in 80 minutes::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__25550_
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__25562_
+
+We stopped it and compared trials of global routing alone (2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Rounds
+     - Wire (um)
+     - Overflow
+   * - placement of R6 (pre-freeze netlist) with the new grid
+     - 19
+     - 397,983
+     - 0
+   * - placement of the frozen netlist
+     - 39
+     - 419,991
+     - 0
+   * - R6's tree, route stage's settings
+     - 19
+     - 422,536
+     - 0
+   * - C8 without the double-spaced roots
+     - 48 (18.5 min)
+     - 499,626
+     - 0
+   * - C8 without them, 15% of tracks held back instead of 25%
+     - 38 (4.4 min)
+     - 434,724
+     - 0
+
+The grid is not the cause: R6's placement with the new grid routes as it
+did. The placement of the frozen netlist, with the engine views of R10 in
+its timing-driven placement, needs twice the rounds in the spine, which
+carries the trunk and every bus between the band and the stations, and the
+double-spaced roots of the tree there were too much for it. The tree's roots
+now lose their non-default rule after the tree is built, and the top holds
+back 15% of the tracks at global routing. The route stage then converged
+(G7)::
+
+    [INFO GRT-0303] Global routing runtime = 00:04:58
+    Total          4799599        636429           13.26%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 441923 um
+
+In the trials, global routing still put a few long nets of the collector's
+FIFO count on the thin lower layers, which read -1,292 ps of setup before
+repair.
+
+The route stage then repaired slew and load on the global route's parasitics.
+After 25 minutes it was still in its first pass; a stack trace of the process
+showed each new repeater's wire parasitics being updated by a maze route of
+the changed nets (``EstimateParasitics::ensureWireParasitic`` in
+``GlobalRouter::updateDirtyRoutes``), which in the spine took about ten
+minutes between legalization rounds. We stopped it. The top now has a route
+script of its own (``flow/bagworm_spec/route.tcl``) that repairs slew, load,
+setup and hold on placement parasitics before the global route, and leaves
+what extraction shows to the ECO stage. The engine keeps the generic stage.

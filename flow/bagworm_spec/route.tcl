@@ -1,0 +1,117 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# CORNERS
+read_db $build_dir/6_cts.odb
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [cell_libs $corner] $macro_libs [level_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# PORT BUFFERS
+# The scan stitcher joins each chain's last flop straight to its scan_out port, after the
+# floorplan buffered the ports. Every output port not driven by a buffer gets one.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name output_buffer \
+    -net_name output_buffer_net
+  incr port_buffers
+}
+detailed_placement
+
+# REPAIR
+# At the top, repair on the global route's parasitics reroutes each changed net at once, and
+# in the spine that took over ten minutes a pass. Slew, load and timing are therefore
+# repaired on placement parasitics before the global route, and the ECO stage repairs the
+# rest on extracted ones.
+set_wire_rc -clock -layer M5                   ;# as the tree was priced
+estimate_parasitics -placement
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
+set hold_start [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set hold_start [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+
+# GLOBAL ROUTE
+report_to route_global.txt \
+  [list global_route -congestion_iterations 100 -verbose -congestion_report_file $report_dir/route_congestion.rpt]
+global_connect
+check_placement -verbose
+
+set hold_buffers {}
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  if {![dict exists $hold_start [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+set handle [open $report_dir/hold_buffers_cts.txt]
+set names [concat [split [string trim [read $handle]] "\n"] $hold_buffers]
+close $handle
+set handle [open $report_dir/hold_buffers_route.txt w]
+foreach name $names {
+  if {$name ne "" && [[ord::get_db_block] findInst $name] ne "NULL"} {
+    puts $handle $name
+  }
+}
+close $handle
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and no diode cell, so the check finds
+# nothing on the engine. Should a rule appear, jumpers repair it.
+if {[check_antennas -report_file $report_dir/route_antennas.txt] > 0} {
+  repair_antennas -jumper_only -iterations 5 -ratio_margin 30
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $report_dir/route_antennas.txt]
+
+# REPORTS
+estimate_parasitics -global_routing
+set handle [open $report_dir/route_drc.rpt]
+set router_markers [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set handle [open $report_dir/route_summary.txt w]
+puts $handle [format "%-28s %d" port_buffers $port_buffers]
+puts $handle [format "%-28s %d" added_cells $added]
+puts $handle [format "%-28s %d" hold_buffers [llength $hold_buffers]]
+puts $handle [format "%-28s %d" antenna_violations $antenna_violations]
+puts $handle [format "%-28s %d" router_markers $router_markers]
+close $handle
+report_to route_timing.txt \
+  {report_worst_slack -max -digits 1} {report_worst_slack -min -digits 1} \
+  {report_tns -max -digits 1} \
+  {report_checks -path_delay max -scenes SS -digits 1 -fields {slew cap fanout}} \
+  {report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1} \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+cell_summary route_cells.txt
+report_to route_area.txt {report_design_area}
+
+save_stage 7_route
