@@ -336,6 +336,46 @@ views.
      - not judged (deck stopped)
      - 6,074
      - Top global route, clock trunk and route
+   * - C8
+     - ``bagworm_spec``
+     - clock tree on the placement of the frozen netlist (R10 views)
+     - +13.0
+     - 0
+     - +5.0
+     -
+     -
+     - 5,865
+     - Top rebuild from the frozen RTL
+   * - G6
+     - ``bagworm_spec``
+     - route stage's global route on C8, stopped
+     -
+     -
+     -
+     - not converged in 4 rounds
+     -
+     -
+     - Top rebuild from the frozen RTL
+   * - G7
+     - ``bagworm_spec``
+     - global route without the roots' double spacing, 15% of tracks held back
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Top rebuild from the frozen RTL
+   * - R11
+     - ``bagworm_spec``
+     - route (repair before global route), final without ECO, sign-off
+     - -1,223
+     - -189,600
+     - -75.2
+     - 0
+     - 0 (390 windows)
+     - 5,888
+     - Top rebuild from the frozen RTL
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

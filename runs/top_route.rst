@@ -527,3 +527,76 @@ minutes between legalization rounds. We stopped it. The top now has a route
 script of its own (``flow/bagworm_spec/route.tcl``) that repairs slew, load,
 setup and hold on placement parasitics before the global route, and leaves
 what extraction shows to the ECO stage. The engine keeps the generic stage.
+
+Route and sign-off (R11)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the top's own route script, repair on placement parasitics added 213
+buffers and 9 hold buffers, global routing converged after 7 min 40 s with no
+overflow (456,092 um), and the detailed router ended clean after eight passes
+(41 minutes for the stage on 8 threads)::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 12747.
+    ...
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage streamed the routed database without the ECO (``make
+top-final top_FINAL_SOURCE=7_route``), with the engine's R10 layout. The whole
+sign-off (``signoff run -j 10 signoff/bagworm_spec.toml --record --out
+build/signoff/top_full``) ended::
+
+    SIGNOFF FAIL bagworm_spec (not signed off): 23 passed; failed: drc, levels, record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: R11 at sign-off
+   :header-rows: 1
+
+   * - Check
+     - R11
+     - Limit
+   * - setup at SS, ``func``
+     - -1,223 ps, 282 of 15,031 endpoints
+       (``router_cfg_wdata[13]_reg`` to ``u_station3.cfg_wdata_out[13]_reg``)
+     - 0
+   * - hold at FF
+     - -75.2 ps, 1,005 endpoints, mostly scan paths into the
+       ``m_axis_tdata`` registers
+     - 0
+   * - slew, capacitance at SS
+     - 227 pins up to 2.79 ns, 32 pins up to 121 fF
+     - 320 ps, 92 fF
+   * - port skew at SS, TT, FF
+     - 62.2, 64.9, 66.5 ps (``m_axis_tdata`` registers late)
+     - 44.4 ps
+   * - clock-pin slew
+     - pass
+     - 60 ps
+   * - static IR drop, VDD and VSS
+     - 3.57% and 3.29%, worst at ``u_engine3`` and ``u_engine7``, the top row
+     - 2% (the top's share)
+   * - DRC
+     - 0 violations in the 390 of 1,950 windows that the deck drew (175,353
+       markers in 17 rules that stock blocks break, not judged); GDS and
+       database agree
+     - 0
+   * - equiv, rtl, structure, crossings, LVS, power, gatesim (22 runs),
+       bench, coverage, mutants
+     - pass
+     -
+
+``drc``, ``levels`` and ``record`` failed only because their pending rows,
+written for R7, no longer matched a miss (``nothing fails under the pending
+row bagworm_spec:drc: remove the row``); those rows are removed. The deck
+found no violation, and ``levels`` accepted the engine's whole run of R10.
+The run took 34 minutes on 10 threads, 33 of them in the deck.
+
+The setup and slew misses lie on about 45 nets of more than 50 fF (the
+extracted SPEF has 26 over 100 fF), single buffered wires from the band up
+the spine, such as the configuration write data to station 3 and the
+overrun toggles to their synchronizers. Placement parasitics, on which the
+top's route stage now repairs, priced them at their straight length; global
+routing detoured them through the crowded spine on the thin lower layers.
+The IR drop is now measured for the first time at the top: the engines draw
+31.5 mW each through the M7 straps over them, and the drop at the top row's
+engine pins is 25 mV.
