@@ -158,8 +158,80 @@ engine (an older global route, detail-routed for the purpose): 0.48% on VDD and
 0.45% on VSS at the typical corner. That database is not the design's and the
 figures serve only to show the format.
 
-Results on the final outputs
-----------------------------
+Results on R11 with the engine of R10
+-------------------------------------
+
+``make own-checks`` ran at 01:42 on the top's final outputs of run R11
+(01:02) and the engine's of run R10 (21:08), both built by ``make`` from the
+frozen RTL, and failed; ``make sample-latency`` then passed. The flat figures
+rest on the typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - setup slack, ``func`` and ``shift`` at SS
+     - -1,223.0 ps (TNS -189,584 ps), -196.0 ps; fail
+     - 0
+   * - hold slack at SS and FF
+     - -7.9 ps at SS, -75.2 ps (TNS -29,947 ps) at FF; fail
+     - 0
+   * - insertion delay at SS
+     - 581.8 ps, pass
+     - at most 595 ps
+   * - skew at SS with variation (spread of late arrivals)
+     - 165.7 ps (115.1 ps), fail
+     - at most 100 ps
+   * - engine latency at SS, every slot
+     - 204.6 to 205.2 ps against 204 ps, pass
+     - within 25 ps
+   * - engine clock pins at SS (not judged)
+     - 319.8 to 325.2 ps against the budget's 270 ps
+     -
+   * - clock slew
+     - no limit in the SDCs, not judged (largest 367.1 ps at ``clk_reach3/A``)
+     -
+   * - engine utilization
+     - 52.78%, pass
+     - 53% (52.5 to 53.5%)
+   * - widest channel between engines
+     - 12.000 um (spine), 6.206 um (rows); pass
+     - at most 12 um
+   * - SLVT share, engine and top
+     - 26.64%, 15.10%; pass
+     - at most 35%
+   * - hold buffers, engine and top
+     - 4.46%, 5.07% of cell area; pass
+     - under 10%
+   * - IR drop over both levels
+     - VDD 4.09% (0.52 + 3.57), VSS 3.95% (0.65 + 3.29); fail
+     - at most 3% together
+   * - four-state simulation, both final netlists
+     - pass
+     -
+   * - scan shift, engine and top final databases
+     - pass (engine 8 chains, 3,947 flops; top 9 chains, 38,800 flops
+       through the engines)
+     -
+   * - sample latency in the final netlists
+     - 4 registers on every path of all 8 engines, pass
+     - 4 cycles
+
+The setup, hold and IR misses are those of the top's sign-off (see the
+record of the top's route). The skew's worst pair at SS is
+``u_collector.entries[2][26]_reg`` (late, 581.8 ps) against a register of the
+channelizer's rotator (early, 466.7 ps): the collector's gated registers stand
+about 50 ps after the estimate that the tree's delay buffers were tuned on.
+The engines' clock pins arrive about 52 ps later than the budget's 270 ps
+once extracted, all within 5.4 ps of each other; since the engines'
+registers and the top's own move together, the latency and the skew inside
+the engines are unaffected. The top's scan shift, which stopped on R7 for
+want of fill-cell models, now passes.
+
+Results on R7 with the engine of R4
+-----------------------------------
 
 ``make own-checks`` ran at 18:34 on the top's final outputs of 18:13 and the
 engine's of 18:08 (its route R4), and failed. The figures of the flat

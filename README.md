@@ -9,28 +9,30 @@ power in one of two banks and reads the finished bank out through a per-bin
 gain. A collector merges the eight spectra onto a 64-bit AXI4-Stream output,
 and an AHB-Lite slave on a 250 MHz fabric clock holds the settings and gain
 tables. The block is built in ASAP7 from SystemVerilog with our own Yosys and
-OpenROAD flow. Routed, it has about 287,000 cells (eight engines of 30,855
-and a top of 40,521, taps included) and 40 SRAMs, five per engine.
+OpenROAD flow. Routed, it has about 288,000 cells (eight engines of
+31,267 and a top of 37,964, taps included) and 40 SRAMs, five per engine.
 
-![Placed engine](runs/pictures/zoom_engine_place.png)
+![Top level, final GDS of run R11 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and
-judged by every check of `signoff`, the engine in one whole run and the top
-in several. The engine (run R8) passes every check but `slack`, where three
-input paths miss setup by up to 1.1 ps. The top (run R7, routed without its
-ECO) misses timing, clock and slew checks, its IR drop was not judged, and
-its GDS holds the engine layout of an earlier run (R4). Every miss stands in
-`signoff/pending` and in the table below.
+The design is **not signed off**. Both levels were built by `make` from the
+frozen RTL, routed to GDS and judged by the whole of `signoff` in one run
+each, with `--record`.
+
+- The engine (run R10) passes: `SIGNOFF PASS zoom_engine`.
+- The top (run R11, routed without its ECO stage) fails. Setup misses by
+  1,223 ps and hold by 75 ps, 227 pins break the slew limit, the port
+  registers of the output stream have 62 ps of clock skew, and the static IR
+  drop is 3.6% against the top's share of 2%. DRC, LVS, equivalence, the
+  benches, gate-level simulation and the other checks pass.
+
+Every miss stands in `signoff/pending` and in the table below, with its
+cause as far as we found it.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Since
-commit 89f097a, from which every database in `runs/` was built, only the
-arming of three assertion blocks has changed, which synthesis drops.
-Synthesis of the frozen RTL gives the same flops, and ABC maps the logic a
-little differently (engine 27,825 cells against 27,742, top 32,041 against
-32,012), so the next build from the checkout differs in detail from the runs
-recorded here. Later changes to the design go through the ECO flow.
+The RTL is frozen at commit a888d32, the last one that changes `rtl/`. The
+engine of run R10 and the top of run R11 were built from it by `make`. Later
+changes to the design go through the ECO flow.
 
 The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
 follows from the engine's 183.00 x 109.89 um at 53% utilization, two columns
@@ -43,31 +45,33 @@ Figures name the run that gave them; `runs/runs.rst` lists the runs and their
 records. Figures on SRAM paths rest on the kit's typical-only SRAM views and
 are estimates, as are the power and IR figures, which rest on the SRAMs'
 stated power. Flat figures come from the project's own scripts (`make
-own-checks`) on the top of run R7 with the engine of run R4.
+own-checks`) on the top of run R11 with the engine of run R10.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | -1.1 ps on 3 input paths (sign-off) | R8 |
-| Core clock, hold at FF, engine | slack >= 0 | +9.3 ps (sign-off) | R8 |
-| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -77.1 ps, output setup -40.7 ps, hold -31.5 ps (sign-off) | R7 |
-| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -77.1 ps, hold -31.5 ps | R7 + R4 |
-| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 153.5 ps | R7 + R4 |
-| Insertion delay | <= 595 ps | 570.4 ps | R7 + R4 |
-| Engine latency within 25 ps of its budget, every slot | budget 201 ps (R8) | 202.7 to 203.1 ps; the top of R7 was built to the earlier budget of 240 ps | R7 + R4 |
-| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged; sign-off's clock-pin slew at TT: engine 16 ps, top 154.5 ps (limit 60) | R8, R7 |
+| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R10 |
+| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R10 |
+| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -1,223 ps, hold -75.2 ps (sign-off) | R11 |
+| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -1,223 ps (`func`), -196 ps (`shift`); hold -75.2 ps | R11 + R10 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 165.7 ps | R11 + R10 |
+| Insertion delay | <= 595 ps | 581.8 ps | R11 + R10 |
+| Engine latency within 25 ps of its budget, every slot | budget 204 ps (R10) | 204.6 to 205.2 ps | R11 + R10 |
+| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 367.1 ps); sign-off's clock-pin slew passes at both levels | R11, R10 |
+| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps, top 62.2 ps | R10, R11 |
 | Fine channels per 1,000 cycles, integration length 1 | >= 500 | 500 | top bench, run workload |
-| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all 128 paths of every engine (`make sample-latency`) | R7 + R4 netlists |
-| Engine utilization | 53% | 52.64% | R4 |
-| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R7 |
-| SLVT share | <= 35% | engine 28.0%, top 15.4% | R4, R7 |
-| Hold buffers | < 10% of cell area | engine 4.0%, top 8.1% | R4, R7 |
-| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | engine 0.50% (VDD), 0.42% (VSS); top not judged | R8 |
-| Global route overflow | 0 | engine 0, top 0 | R8, G5 |
-| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and LVS clean, but its GDS holds an older engine layout | R8, R7 |
-| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | CI |
-| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R7 + R4 |
-| Scan shift through every chain | every chain | the engine's final database (R4) and the top's with its engines (R7 with R5) pass | R4, R7 |
-| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,737 per engine, 32,004 top | P10, P5 |
+| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R11 + R10 netlists |
+| Engine utilization | 53% | 52.78% | R10 |
+| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R11 |
+| SLVT share | <= 35% | engine 26.6%, top 15.1% | R10, R11 |
+| Hold buffers | < 10% of cell area | engine 4.5%, top 5.1% | R10, R11 |
+| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | VDD 4.09%, VSS 3.95% (engine 0.52% and 0.65%, top 3.57% and 3.29%) | R10, R11 |
+| Global route overflow | 0 | engine 0, top 0 | R10, G7 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean | R10, R11 |
+| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R10, R11 |
+| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R10, R11 |
+| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R11 + R10 |
+| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines, pass | R10, R11 |
+| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,820 per engine, 32,033 top | R10, R11 |
 
 ## What is closed and what is open
 
@@ -79,33 +83,40 @@ Closed in this state:
   `runs/verification.rst`.
 - Scan chains stitched by location at both levels, the scan shift check, the
   four-state check, the sample-latency check on netlists.
-- Engine: one level of clock gating, a scripted tree of 201 ps mean latency
-  (skew 51 ps at the engine), routing, a scripted ECO stage, fill, GDS and
-  the hand-off views (LEF, Liberty at SS, TT and FF, netlist, DEF, SDC, SPEF).
-- Top: the readout and read-data buses shared per spine column (R15), a
-  global route with no overflow, a placed clock trunk with per-slot engine
-  budgets (`flow/bagworm_spec/budgets`), routing and GDS with the engines'
-  layout.
+- Engine: built by `make engine-abstract` from the frozen RTL in 35 minutes,
+  with one level of clock gating, a scripted tree (203.7 ps at its port
+  registers, skew 46.8 ps), routing, the scripted ECO stage, fill, GDS and
+  the hand-off views (LEF, Liberty at SS, TT and FF written one corner a
+  session, netlist, DEF, SDC, SPEF). Its whole sign-off passes.
+- Top: the readout and read-data buses shared per spine column (R15), per-slot
+  engine budgets (`flow/bagworm_spec/budgets`), a placed trunk with padded
+  clock gates (cloned gates included), an M8 and M9 mesh under the bumps,
+  routing with no overflow, and GDS with the engines' layout. Its whole
+  sign-off ran in one piece and is recorded in `runs/signoff.csv`.
 - The project's own checks for every target that `signoff` does not measure
   (`make own-checks`), each seen to fail on a bad input (`make
   own-checks-selftest`, `make sample-latency-selftest`), and `make signoff`.
 
 Open, in `signoff/pending` or below:
 
-- Engine: three input paths miss setup at SS by up to 1.1 ps.
-- Top: no ECO was run on the routed top. Setup misses by 77.1 ps on the column
-  merge into the collector's FIFO and hold by 31.5 ps at FF, both after 80 ps
-  of clock skew that the extraction showed; three registers in the spine have
-  154.5 ps of clock slew; 14 long sample wires exceed the slew limit.
-- The top's tree was built to an engine latency budget of 240 ps, from the
-  engine tree's estimate. The budgets now hold the routed engine's 201 ps, and
-  the top's tree must be built again to them, which also decides the skew
-  over both levels (153.5 ps).
-- The top's IR drop is not judged: the bump points lie on no M9 strap of the
-  present grid. Its DRC deck found no violation in 390 windows (50 minutes on
-  5 threads), but the GDS holds the engine layout of run R4, not R8's.
-- The top's whole sign-off ran in parts (records in `runs/top_route.rst`),
-  not in one piece, so `runs/signoff.csv` has no top row yet.
+- Top timing. Setup misses by 1,223 ps and 227 pins break the slew limit on
+  about 45 single-buffered wires from the band up the spine. The top's route
+  stage repairs on placement parasitics before its global route (repair on
+  the global route's parasitics took ten minutes a pass in the spine), and
+  global routing then detoured these wires over the thin lower layers. Hold
+  misses by 75.2 ps at FF, mostly on scan paths into the output registers.
+  The signed-off top was streamed without its ECO stage; an ECO run on a copy
+  of R11 is recorded in `runs/top_route.rst`.
+- The output stream's port registers sit behind a clock gate and arrive 62 ps
+  after the mean of the top's port registers (limit 44.4 ps), and the skew
+  over both levels is 165.7 ps. The tree's delay buffers are tuned on
+  placement estimates.
+- IR drop: the top's own drop is 3.6%, at the engines of the top row, which
+  draw their current through the M7 straps over them; with the engine's
+  0.65% the sum is 4.1% against 3%.
+- Global routing of the top's placement of the frozen netlist needs twice the
+  rounds of the earlier placement in the spine; the spine is the top's
+  bottleneck.
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
 
@@ -155,4 +166,6 @@ where any part fails. Stages also run one at a time with `make engine-synth`,
 `engine-floorplan`, `engine-pdn`, `engine-scan`, `engine-place`,
 `engine-cts`, `engine-route`, `engine-eco`, `engine-final`,
 `engine-abstract` and the same with `top-`. A stage is redone when the
-content of its inputs changes. `build/` may be a link to a cache folder.
+content of its inputs changes. `make top-final top_FINAL_SOURCE=7_route` streams
+the top's routed database without its ECO stage, as run R11 was, and `make
+gds-pictures` draws both levels' final GDS into `runs/pictures`. `build/` may be a link to a cache folder.
