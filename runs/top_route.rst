@@ -590,6 +590,11 @@ written for R7, no longer matched a miss (``nothing fails under the pending
 row bagworm_spec:drc: remove the row``); those rows are removed. The deck
 found no violation, and ``levels`` accepted the engine's whole run of R10.
 The run took 34 minutes on 10 threads, 33 of them in the deck.
+With those rows removed, the same database was judged again in a whole run
+(``--record --out build/signoff/top_full_r11b``, 8 threads), which wrote the
+same figures and ended::
+
+    SIGNOFF OPEN bagworm_spec (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The setup and slew misses lie on about 45 nets of more than 50 fF (the
 extracted SPEF has 26 over 100 fF), single buffered wires from the band up

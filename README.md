@@ -19,7 +19,7 @@ frozen RTL, routed to GDS and judged by the whole of `signoff` in one run
 each, with `--record`.
 
 - The engine (run R10) passes: `SIGNOFF PASS zoom_engine`.
-- The top (run R11, routed without its ECO stage) fails. Setup misses by
+- The top (run R11, routed without its ECO stage) ends `SIGNOFF OPEN`. Setup misses by
   1,223 ps and hold by 75 ps, 227 pins break the slew limit, the port
   registers of the output stream have 62 ps of clock skew, and the static IR
   drop is 3.6% against the top's share of 2%. DRC, LVS, equivalence, the
