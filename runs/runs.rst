@@ -376,6 +376,16 @@ views.
      - 0 (390 windows)
      - 5,888
      - Top rebuild from the frozen RTL
+   * - R12
+     - ``bagworm_spec``
+     - ECO trial on R11 (scratch, unfinished reroute, not kept)
+     - -626 (repair estimate)
+     -
+     -
+     -
+     -
+     -
+     - Top rebuild from the frozen RTL
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

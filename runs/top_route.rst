@@ -605,3 +605,24 @@ routing detoured them through the crowded spine on the thin lower layers.
 The IR drop is now measured for the first time at the top: the engines draw
 31.5 mW each through the M7 straps over them, and the drop at the top row's
 engine pins is 25 mV.
+
+ECO trial on R11 (R12, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's ECO stage (``flow/eco.tcl``, 4 threads) ran by hand on a copy of
+R11's routed database in a scratch folder, alongside the sign-off. On the
+flow's extraction it read::
+
+    before  setup_ps -1223.0  hold_ps -75.2  electrical 259
+
+It gave 98 buffers the SLVT flavour, inserted 140 buffers on 152 nets for
+slew and load, took setup to -626 ps on the repair's estimate (the worst
+endpoint ``u_station3.cfg_wdata_out[22]_reg``), and added 3,652 hold
+buffers. Repair warned ``makeBufferedNet failed for driver _35107_/Y`` many
+times, on one of the long spine nets. The full reroute started from 16,996
+markers and needed more than 60 passes, ending its last hour at three to
+seven markers; it had not finished when this record was written, so R12
+has no extracted figures and is not in the signed-off database. The ECO does
+not reach the cause of the top's misses, the long wires that global routing
+detours in the spine, and its hold buffers would raise the top's share from
+5.1% toward the 10% limit.
