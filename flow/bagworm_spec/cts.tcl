@@ -94,8 +94,9 @@ dict for {slot budget} $engine_budgets {
 }
 
 # SINKS
-# The clock gates take a tap of their own, wherever they stand, so that their registers can
-# be brought to the same arrival as the free ones. The other registers in the south band
+# The clock gates take taps of their own, so that their registers can be brought to the same
+# arrival as the free ones: one for the gates in the band and at the spine's foot, one for
+# those further up the spine. The other registers in the south band
 # take another, and those above it, the stations and the rest of the spine, go with the
 # nearest engine row.
 set core [$block getCoreArea]
@@ -106,13 +107,19 @@ dict for {slot budget} $engine_budgets {
 }
 set band_sinks {}
 set gate_sinks {}
+set far_gate_sinks {}
+set far_gate_rise 20.0                          ;# um above the band where a gate counts as far
 set spine_sinks [dict create]
 foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_sinks $iterm
+    if {$y > $band_top + $far_gate_rise} {
+      lappend far_gate_sinks $iterm
+    } else {
+      lappend gate_sinks $iterm
+    }
   } elseif {$y > $band_top} {
     set nearest [lindex [lsort -real -index 1 [lmap {row row_y} $row_ys {list $row [expr {abs($row_y - $y)}]}]] 0 0]
     dict lappend spine_sinks $nearest $iterm
@@ -201,7 +208,16 @@ proc branch {net ys} {
 branch $net $row_ys
 
 # BAND AND GATE TAPS
-foreach {name sinks} [list clk_band $band_sinks clk_gates $gate_sinks] {
+# Each tap stands at the center of its sinks. In R11 a single tap served every gate, from the
+# band to the stations 190 um up the spine. The tree builder rooted its tree at the middle of
+# that span and moved the tap there, and the band's gates were reached back down over 300 um
+# of wire. Wire is as slow at FF as at SS, while the band's own registers are reached through
+# cells, so the gated registers clocked 140 ps after the band's at FF (hold -75 ps).
+set gate_taps [list clk_gates $gate_sinks]
+if {[llength $far_gate_sinks] > 0} {
+  lappend gate_taps clk_gates_far $far_gate_sinks
+}
+foreach {name sinks} [concat [list clk_band $band_sinks] $gate_taps] {
   lassign [center [lmap iterm $sinks {$iterm getInst}]] x y
   set tap_net [clock_stage $name $tap_cell $x $y $root_net]
   foreach iterm $sinks {
@@ -213,7 +229,10 @@ foreach {name sinks} [list clk_band $band_sinks clk_gates $gate_sinks] {
 # The tree builder serves only the taps and the nets behind the clock gates, and leaves the
 # trunk as placed. It does not balance the gated nets against the free ones, so the delay
 # buffers below do.
-set tree_nets [list clk_band_clk clk_gates_clk [[[$block findBTerm hclk] getNet] getName]]
+set tree_nets [list clk_band_clk [[[$block findBTerm hclk] getNet] getName]]
+foreach {name sinks} $gate_taps {
+  lappend tree_nets ${name}_clk
+}
 foreach tap $spine_taps {
   lappend tree_nets ${tap}_clk
 }
@@ -530,7 +549,11 @@ puts $handle [latency_row "engine pins" $engine_clock_pins]
 puts $handle [latency_row "core flops" $core_flop_pins]
 puts $handle [latency_row "  spine" $spine_pins]
 puts $handle [latency_row "  band, ungated" [tap_flops clk_band]]
-puts $handle [latency_row "  gated" [tap_flops clk_gates]]
+set gated_pins {}
+foreach {name sinks} $gate_taps {
+  lappend gated_pins {*}[tap_flops $name]
+}
+puts $handle [latency_row "  gated" $gated_pins]
 puts $handle [latency_row "fabric flops" [flop_clock_pins hclk]]
 puts $handle ""
 puts $handle [format "%-32s %6.1f" "engine latency, budgeted" $engine_latency]

@@ -55,8 +55,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 
 # GLOBAL ROUTE
+# Nets that the spine cannot hold are detoured around an engine, through the band's edge,
+# the die's edge and a row gap: in R11, a 100 um net ran 526 um, most of it on M2 and M3. The
+# router's resistance-aware layer assignment moves such long runs to the upper layers. On
+# R11's placement it took setup at global route from -1,175 to -275 ps and the slew misses
+# from 225 to 70, with the same overflow (none).
 report_to route_global.txt \
-  [list global_route -congestion_iterations 100 -verbose -congestion_report_file $report_dir/route_congestion.rpt]
+  [list global_route -congestion_iterations 100 -resistance_aware -verbose \
+    -congestion_report_file $report_dir/route_congestion.rpt]
 global_connect
 check_placement -verbose
 
