@@ -1,9 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 
-# The top's ECO differs from the engine's in how it routes. The engine's destroys every
-# signal wire and routes the whole block again; at the top, with 3,652 new hold buffers in
-# the spine, that needed more than 60 router passes (R12). Here only the nets whose pins
-# were added, resized or moved lose their wires, and the router keeps the rest.
+# The top's ECO differs from the engine's in how it routes. Both route every signal net
+# again. The engine's takes the guides of an incremental global route; at the top, with
+# 3,652 new hold buffers in the spine, that needed more than 60 router passes (R12). Here a
+# new global route, resistance-aware as in the route stage, gives the guides. Keeping the
+# wires of untouched nets does not serve: on R11 the router's first pass then found 900,000
+# markers (trial E3).
 
 # CORNERS
 read_db $build_dir/7_route.odb
@@ -112,7 +114,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-global_route -start_incremental
 if {[dict get $found electrical] > 0} {
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
@@ -160,23 +161,27 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ROUTING
-# The nets on a changed cell's pins lose their wires and are routed again from new guides.
-set rerouted [dict create]
+set touched [dict create]
 foreach inst [lsort -unique $changed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
-dict for {name net} $rerouted {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+report_to eco_global.txt \
+  [list global_route -congestion_iterations 100 -resistance_aware -verbose \
+    -congestion_report_file $report_dir/eco_congestion.rpt]
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 global_connect
 
@@ -205,7 +210,7 @@ extract_corners $build_dir/eco/after.spef
 set handle [open $report_dir/eco.txt a]
 puts $handle "edits"
 puts $handle [format "  %-16s %d" changed_cells [llength [lsort -unique $changed]]]
-puts $handle [format "  %-16s %d" rerouted_nets [dict size $rerouted]]
+puts $handle [format "  %-16s %d" touched_nets [dict size $touched]]
 puts $handle [format "  %-16s %d" hold_buffers [llength $hold_buffers]]
 close $handle
 write_faults after [faults] a
