@@ -386,6 +386,46 @@ views.
      -
      -
      - Top rebuild from the frozen RTL
+   * - G8
+     - ``bagworm_spec``
+     - global route of R11's placement, ``-resistance_aware`` (scratch)
+     - -274.5
+     - -7,032
+     - -21.4
+     - 0
+     -
+     -
+     - Causes of R11's misses
+   * - C9
+     - ``bagworm_spec``
+     - tree on R11's placement, gates' taps by region
+     -
+     -
+     -
+     -
+     -
+     -
+     - Causes of R11's misses
+   * - E3
+     - ``bagworm_spec``
+     - ECO trial on R11 keeping untouched wires (scratch, stopped)
+     - -626 (repair estimate)
+     -
+     - -40.4 (repair estimate)
+     -
+     -
+     -
+     - Causes of R11's misses
+   * - E4
+     - ``bagworm_spec``
+     - ECO trial on R11 with a new global route (scratch, not kept)
+     - -704.7 (flow's extraction)
+     - -12,371
+     - -42.4
+     - 0
+     -
+     -
+     - Causes of R11's misses
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -626,3 +626,177 @@ has no extracted figures and is not in the signed-off database. The ECO does
 not reach the cause of the top's misses, the long wires that global routing
 detours in the spine, and its hold buffers would raise the top's share from
 5.1% toward the 10% limit.
+
+Causes of R11's misses
+----------------------
+
+Detours in the spine
+~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of R11 (``router_cfg_wdata[13]_reg`` to
+``u_station3.cfg_wdata_out[13]_reg``, -1,223 ps) loses 1.47 ns on one
+net, ``net2769``, from the buffer ``place2769`` in the band to the inverter
+``_35116_`` at the spine's foot. An odb query of R11's routed database over
+the nets of the slew report gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins' half-perimeter (um)
+     - Routed (um)
+     - Routed on M2 and M3 (um)
+   * - ``net2769``
+     - 100.4
+     - 525.7
+     - 503
+   * - ``smp_unity[1]``
+     - 85.1
+     - 526.6
+     - 527
+   * - ``net2759``
+     - 89.4
+     - 529.4
+     - 502
+   * - ``net2983``
+     - 118.7
+     - 496.4
+     - 68
+   * - ``clknet_0_clk_gates_clk`` (clock)
+     - 267.9
+     - 316.4
+     - 0
+
+The wire of ``smp_unity[1]`` runs west along the band's top edge to the
+die's edge at x = 1 um, north along it to the row gap at y = 147 um, east
+along the gap to the spine and down the spine to y = 62 um. The spine
+between the band and the first row gap has no vertical track left, so the
+global router sends what does not fit around the first engine, on the thin
+layers where the detour starts. Placement repair priced these nets at their
+half-perimeter and gave them one buffer.
+
+Global-route trials on R11's placement (G8, scratch, 3 threads each) routed
+R11's repaired placement again with every wire removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``global_route`` option
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Slew or load misses
+     - Wire (um)
+   * - none (as R11)
+     - -1,174.9
+     - -159,545
+     - -36.9
+     - 225
+     - 456,752
+   * - ``-critical_nets_percentage 10``
+     - -1,174.9
+     - -159,545
+     - -36.9
+     - 225
+     - 456,752
+   * - ``-resistance_aware``
+     - -274.5
+     - -7,032
+     - -21.4
+     - 70
+     - 448,454
+
+All three ended without overflow, in 441 to 512 s. The figures are the
+global route's estimates at SS (hold at FF). The route stage and the top's
+ECO now route with ``-resistance_aware``. What remains at the top of the
+list are the clock-domain crossings to the fabric clock (``max_delay`` of
+888.9 ps), whose single buffered nets still run about 500 um.
+
+The gates' clock tap
+~~~~~~~~~~~~~~~~~~~~
+
+R11's hold misses at FF (1,005 endpoints, worst -75.2 ps) are the gated
+registers clocked late: ``m_axis_tdata[26]_reg`` took its clock at 420 ps
+against 279 ps at the band's register that launches into it. One tap
+served all 34 gates on the core clock, from the band to the stations 190 um
+up the spine. The tree builder rooted that net's tree at the middle of the
+gates' span and moved the tap there, to (186.2, 107.5) um, so the band's
+gates were reached back down over 316 um of M4 to M7 (147 ps at FF through
+``clk_reach3``). Wire delay is the same at FF as at SS, while the band's
+own registers are reached through 11 delay buffers that speed up at FF.
+
+The tree now gives the gates above the spine's foot (more than 20 um above
+the band: four of them) a tap of their own. A tree stage on R11's placement
+(C9, ``make top-cts``) put the band's gate tap at (180.7, 31.6) um, in the
+band, with these estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C8 (R11)
+     - C9
+   * - engine clock pins
+     - 265.4 to 266.2 ps
+     - 268.8 to 269.6 ps
+   * - top's flops, mean and range
+     - 473.7 ps, 457.1 to 493.0 ps
+     - 476.0 ps, 464.2 to 497.2 ps
+   * - spread over the top's flops and the engines' registers
+     - 35.9 ps
+     - 32.9 ps
+   * - delay buffers at the gates
+     - 193
+     - 311
+
+ECO with the untouched wires kept (E3, scratch)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top ECO that kept the wires of every net whose pins did not change ran on
+a copy of R11's routed database (4 threads). Its repair took 90 seconds: 140
+buffers for slew and load, 829 cells resized for setup (-1,037.8 to -626.3 ps
+on extracted parasitics; ``makeBufferedNet`` failed on the detoured nets),
+and 2,575 hold buffers, where it stopped at its share of 6% of the cells
+(RSZ-0060) with hold at -40.4 ps. Legalization moved 2,900 cells, at most
+24 um. The router's first pass then reported 868,725 markers at 70% of the
+die, and the trial was stopped. The top's ECO therefore routes every net
+again, from a new resistance-aware global route.
+
+ECO with a new global route (E4, scratch)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO as committed (``flow/bagworm_spec/eco.tcl``) ran on another
+copy of R11's routed database, with 6 threads beside other runs. Its repair
+was E3's. It then removed every signal wire, routed globally with
+``-resistance_aware`` (no overflow, 9 minutes, 459,231 um) and routed in
+detail from 13,669 markers to none in 30 passes. The whole stage took 54
+minutes. Its own figures, on the flow's extraction at SS (hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11 routed
+     - E4 after the ECO
+   * - setup WNS
+     - -1,223.0 ps
+     - -704.7 ps
+   * - setup TNS
+     - -189,584 ps
+     - -12,371 ps
+   * - hold WNS
+     - -75.2 ps
+     - -42.4 ps
+   * - slew, load and fanout misses
+     - 259
+     - 86
+   * - router markers
+     - 0
+     - 0
+
+It changed 2,900 cells and added 2,575 hold buffers. The worst setup path
+is again a configuration write to station 3: the ECO's new buffer
+``wire8593`` drives 139.7 fF, since its net was detoured once more in the new
+route. Repair places a buffer between the pins, not along the route that the
+net will take, so a net that the spine cannot hold comes back long. E4 was
+made on R11's tree and is not kept; R13 runs this ECO on the new tree.
