@@ -158,6 +158,73 @@ engine (an older global route, detail-routed for the purpose): 0.48% on VDD and
 0.45% on VSS at the typical corner. That database is not the design's and the
 figures serve only to show the format.
 
+Results on R13
+--------------
+
+``make signoff`` ran the checks from about 07:28 on the final outputs of run
+R13, the engine's of 04:55 and the top's of 06:39, all built by it from an
+empty build folder. ``make own-checks`` failed and ``make sample-latency``
+passed. The flat figures rest on the typical-only SRAM views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - setup slack, ``func`` and ``shift`` at SS
+     - -617.1 ps (TNS -39,886 ps), -286.1 ps; fail
+     - 0
+   * - hold slack at SS and FF
+     - -4.6 ps at SS, -27.9 ps (TNS -162 ps) at FF; fail
+     - 0
+   * - insertion delay at SS
+     - 529.5 ps, pass
+     - at most 595 ps
+   * - skew at SS with variation (spread of late arrivals)
+     - 120.2 ps (70.7 ps), fail
+     - at most 100 ps
+   * - engine latency at SS, every slot
+     - 204.5 to 205.0 ps against 204 ps, pass
+     - within 25 ps
+   * - engine clock pins at SS (not judged)
+     - 287.5 to 292.3 ps against the budget's 270 ps
+     -
+   * - clock slew
+     - no limit in the SDCs, not judged (largest 144.5 ps at ``clk_trunk1/A``)
+     -
+   * - engine utilization
+     - 52.78%, pass
+     - 53% (52.5 to 53.5%)
+   * - widest channel between engines
+     - 12.000 um (spine), 6.206 um (rows); pass
+     - at most 12 um
+   * - SLVT share, engine and top
+     - 26.64%, 15.22%; pass
+     - at most 35%
+   * - hold buffers, engine and top
+     - 4.46%, 6.05% of cell area; pass
+     - under 10%
+   * - IR drop over both levels
+     - VDD 4.09% (0.52 + 3.57), VSS 3.95% (0.65 + 3.29); fail
+     - at most 3% together
+   * - four-state simulation, both final netlists
+     - pass
+     -
+   * - scan shift, engine and top final databases
+     - pass (engine 8 chains, 3,947 flops; top 9 chains, 38,800 flops
+       through the engines)
+     -
+   * - sample latency in the final netlists
+     - 4 registers on every path of all 8 engines, pass
+     - 4 cycles
+
+The skew's worst pair at SS is an SRAM clock pin of engine 6 (late) against
+a register of the channelizer's rotator (early); the gated registers, which
+set R11's 165.7 ps, no longer do. The engines' clock pins arrive 18 to 22 ps
+later than the budget's 270 ps once extracted (52 ps in R11).
+
 Results on R11 with the engine of R10
 -------------------------------------
 

@@ -426,6 +426,36 @@ views.
      -
      -
      - Causes of R11's misses
+   * - R13
+     - ``zoom_engine``
+     - ``make signoff`` from an empty build, sign-off
+     - +3.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,400
+     - Both levels from an empty build (R13)
+   * - R13
+     - ``bagworm_spec``
+     - ``make signoff`` from an empty build, route, ECO, final, sign-off
+     - -617.1
+     - -39,890
+     - -27.9
+     - 0
+     - 0 (390 windows)
+     - 5,985
+     - Both levels from an empty build (R13)
+   * - E5
+     - ``bagworm_spec``
+     - reroute of the two nets with markers on R13's ECO database (scratch)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Both levels from an empty build (R13)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

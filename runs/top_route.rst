@@ -800,3 +800,104 @@ is again a configuration write to station 3: the ECO's new buffer
 route. Repair places a buffer between the pins, not along the route that the
 net will take, so a net that the spine cannot hold comes back long. E4 was
 made on R11's tree and is not kept; R13 runs this ECO on the new tree.
+
+Both levels from an empty build (R13)
+-------------------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone of commit a7a1358 whose
+``build/`` began empty. It built the engine (36 minutes, to its views), the
+top from synthesis to GDS (1 hour 43 minutes, of which route 38 and ECO 54),
+ran the whole sign-off of each level (51 minutes together) and then the
+project's own checks. The engine came out as R10 did: its ECO report is the
+same line for line, and its sign-off says ``SIGNOFF PASS zoom_engine: 27
+passed``.
+
+The top's tree (as C9) and the route stage's resistance-aware global route
+(no overflow, 8 minutes 50 seconds, 454,136 um) gave at the route stage's
+own estimate on the global route's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R13
+   * - setup WNS
+     - -1,389.1 ps
+     - -211.7 ps
+   * - setup TNS
+     - -173,733 ps
+     - -6,878 ps
+   * - hold WNS (FF)
+     - -59.9 ps
+     - -26.6 ps
+   * - router markers
+     - 0
+     - 0
+
+On the ECO stage's extraction the routed top read setup -565.0 ps, hold
+-20.2 ps and 175 slew, load or fanout misses. The ECO's repair reached
+-104.9 ps on its estimate (360 cells resized, 128 buffers for slew and load)
+and fixed hold with 478 buffers, to +5.0 ps. After its new global and
+detailed route (no overflow; 3 markers left when the router stopped at its
+60th pass) it read setup -617.1 ps, hold -27.9 ps and 176 misses. The new
+route detoured other nets: the worst path now runs through ``_30068_``
+(AND3x1), whose output net grew to 93.1 fF. The ECO stage as written trades
+one set of detoured nets for another and does not close the top.
+
+Sign-off of R13
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/bagworm_spec.toml`` (within ``make signoff``) ended::
+
+    SIGNOFF FAIL bagworm_spec (not signed off): 23 passed; failed: routing, clocks, record; open: ir, slack, electrical
+
+``clocks`` failed only because nothing failed under its pending row any
+more, and ``record`` because the recorded slacks were R11's. A second whole
+run with the pending list brought to R13 and ``--record`` is in the next
+section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R11
+     - R13
+   * - setup, func SS
+     - -1,222.9 ps on 282 endpoints
+     - -617.1 ps on 186 endpoints
+   * - setup, shift SS
+     - -196 ps
+     - -286.1 ps
+   * - hold, FF
+     - -75.2 ps on 1,005 endpoints
+     - -27.9 ps on 22 endpoints
+   * - slew, SS
+     - 227 pins, up to 2.79 ns
+     - 151 pins, up to 2.54 ns
+   * - load, SS
+     - 32 pins, up to 121 fF
+     - 20 pins, up to 133 fF
+   * - port skew, clk (SS, TT, FF)
+     - 62.2, 64.9, 66.5 ps
+     - 20.9, 29.1, 34.5 ps (limit 44.4), pass
+   * - clock skew
+     -
+     - 63.6 ps
+   * - router markers
+     - 0
+     - 3 (M4 spacing at ``u_engine4``'s west edge)
+   * - DRC, 390 windows
+     - 0
+     - 0
+   * - IR drop, VDD and VSS
+     - 3.57%, 3.29%
+     - 3.57%, 3.29%
+   * - cells, cell area
+     - 37,964, 5,887.5 um2
+     - 39,088, 5,984.9 um2
+
+A scratch trial on R13's ECO database (E5) removed the wires of the two
+nets with markers and routed again with the other wires kept. The router's
+first pass found 101 markers, and when it stopped at its 60th pass (29
+minutes) one marker was left on ``net2120`` at the same edge. It is not kept.

@@ -9,30 +9,31 @@ power in one of two banks and reads the finished bank out through a per-bin
 gain. A collector merges the eight spectra onto a 64-bit AXI4-Stream output,
 and an AHB-Lite slave on a 250 MHz fabric clock holds the settings and gain
 tables. The block is built in ASAP7 from SystemVerilog with our own Yosys and
-OpenROAD flow. Routed, it has about 288,000 cells (eight engines of
-31,267 and a top of 37,964, taps included) and 40 SRAMs, five per engine.
+OpenROAD flow. Routed, it has about 289,000 cells (eight engines of
+31,267 and a top of 39,088, taps included) and 40 SRAMs, five per engine.
 
-![Top level, final GDS of run R11 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
+![Top level, final GDS of run R13 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
 
-The design is **not signed off**. Both levels were built by `make` from the
-frozen RTL, routed to GDS and judged by the whole of `signoff` in one run
-each, with `--record`.
+The design is **not signed off**. Run R13 built both levels with `make
+signoff` from the frozen RTL and an empty build folder, routed them to GDS
+through their ECO stages and judged each with the whole of `signoff`.
 
-- The engine (run R10) passes: `SIGNOFF PASS zoom_engine`.
-- The top (run R11, routed without its ECO stage) ends `SIGNOFF OPEN`. Setup misses by
-  1,223 ps and hold by 75 ps, 227 pins break the slew limit, the port
-  registers of the output stream have 62 ps of clock skew, and the static IR
-  drop is 3.6% against the top's share of 2%. DRC, LVS, equivalence, the
-  benches, gate-level simulation and the other checks pass.
+- The engine passes: `SIGNOFF PASS zoom_engine`.
+- The top ends `SIGNOFF OPEN`. Setup misses by 617 ps and hold by 28 ps,
+  151 pins break the slew limit on wires that global routing detours around
+  the engines, the router left 3 spacing markers at an engine's edge, and
+  the static IR drop is 3.6% against the top's share of 2%. DRC, LVS,
+  equivalence, port skew, the benches, gate-level simulation and the other
+  checks pass.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit a888d32, the last one that changes `rtl/`. The
-engine of run R10 and the top of run R11 were built from it by `make`. Later
-changes to the design go through the ECO flow.
+The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Both
+levels of run R13 were built from it by `make signoff`. Later changes to the
+design go through the ECO flow.
 
 The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
 follows from the engine's 183.00 x 109.89 um at 53% utilization, two columns
@@ -45,33 +46,34 @@ Figures name the run that gave them; `runs/runs.rst` lists the runs and their
 records. Figures on SRAM paths rest on the kit's typical-only SRAM views and
 are estimates, as are the power and IR figures, which rest on the SRAMs'
 stated power. Flat figures come from the project's own scripts (`make
-own-checks`) on the top of run R11 with the engine of run R10.
+own-checks`) on both levels of run R13. The engine of R13 is the same as
+that of run R10, figure for figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R10 |
-| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R10 |
-| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -1,223 ps, hold -75.2 ps (sign-off) | R11 |
-| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -1,223 ps (`func`), -196 ps (`shift`); hold -75.2 ps | R11 + R10 |
-| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 165.7 ps | R11 + R10 |
-| Insertion delay | <= 595 ps | 581.8 ps | R11 + R10 |
-| Engine latency within 25 ps of its budget, every slot | budget 204 ps (R10) | 204.6 to 205.2 ps | R11 + R10 |
-| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 367.1 ps); sign-off's clock-pin slew passes at both levels | R11, R10 |
-| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps, top 62.2 ps | R10, R11 |
+| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R13 |
+| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R13 |
+| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -617.1 ps, hold -27.9 ps (sign-off) | R13 |
+| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -617.1 ps (`func`), -286.1 ps (`shift`); hold -27.9 ps | R13 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 120.2 ps | R13 |
+| Insertion delay | <= 595 ps | 529.5 ps | R13 |
+| Engine latency within 25 ps of its budget, every slot | budget 204 ps | 204.5 to 205.0 ps | R13 |
+| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 144.5 ps); sign-off's clock-pin slew passes at both levels | R13 |
+| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps, top 34.5 ps | R13 |
 | Fine channels per 1,000 cycles, integration length 1 | >= 500 | 500 | top bench, run workload |
-| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R11 + R10 netlists |
-| Engine utilization | 53% | 52.78% | R10 |
-| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R11 |
-| SLVT share | <= 35% | engine 26.6%, top 15.1% | R10, R11 |
-| Hold buffers | < 10% of cell area | engine 4.5%, top 5.1% | R10, R11 |
-| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | VDD 4.09%, VSS 3.95% (engine 0.52% and 0.65%, top 3.57% and 3.29%) | R10, R11 |
-| Global route overflow | 0 | engine 0, top 0 | R10, G7 |
-| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean | R10, R11 |
-| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R10, R11 |
-| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R10, R11 |
-| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R11 + R10 |
-| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines, pass | R10, R11 |
-| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,820 per engine, 32,033 top | R10, R11 |
+| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R13 netlists |
+| Engine utilization | 53% | 52.78% | R13 |
+| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R13 |
+| SLVT share | <= 35% | engine 26.6%, top 15.2% | R13 |
+| Hold buffers | < 10% of cell area | engine 4.5%, top 6.1% | R13 |
+| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | VDD 4.09%, VSS 3.95% (engine 0.52% and 0.65%, top 3.57% and 3.29%) | R13 |
+| Global route overflow | 0 | engine 0, top 0 | R13 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean (the router's own check left 3 markers) | R13 |
+| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R13 |
+| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R13 |
+| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R13 |
+| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines (38,800 flops), pass | R13 |
+| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,820 per engine, 32,033 top | R13 |
 
 ## What is closed and what is open
 
@@ -83,40 +85,42 @@ Closed in this state:
   `runs/verification.rst`.
 - Scan chains stitched by location at both levels, the scan shift check, the
   four-state check, the sample-latency check on netlists.
-- Engine: built by `make engine-abstract` from the frozen RTL in 35 minutes,
-  with one level of clock gating, a scripted tree (203.7 ps at its port
-  registers, skew 46.8 ps), routing, the scripted ECO stage, fill, GDS and
-  the hand-off views (LEF, Liberty at SS, TT and FF written one corner a
-  session, netlist, DEF, SDC, SPEF). Its whole sign-off passes.
+- Engine: built by `make signoff` from the frozen RTL in 36 minutes, with one
+  level of clock gating, a scripted tree (203.7 ps at its port registers, skew
+  46.8 ps), routing, the scripted ECO stage, fill, GDS and the hand-off
+  views (LEF, Liberty at SS, TT and FF written one corner a session,
+  netlist, DEF, SDC, SPEF). Its whole sign-off passes.
 - Top: the readout and read-data buses shared per spine column (R15), per-slot
   engine budgets (`flow/bagworm_spec/budgets`), a placed trunk with padded
-  clock gates (cloned gates included), an M8 and M9 mesh under the bumps,
-  routing with no overflow, and GDS with the engines' layout. Its whole
-  sign-off ran in one piece and is recorded in `runs/signoff.csv`.
-- The project's own checks for every target that `signoff` does not measure
-  (`make own-checks`), each seen to fail on a bad input (`make
-  own-checks-selftest`, `make sample-latency-selftest`), and `make signoff`.
+  clock gates and a tap for the gates in the band, an M8 and M9 mesh under
+  the bumps, resistance-aware global routing with no overflow, the top's own
+  ECO stage, and GDS with the engines' layout. Port skew now passes.
+- `make signoff` ran once from an empty build folder (run R13, 3 hours 20
+  minutes on 8 threads) and gave the figures above. The project's own checks
+  for every target that `signoff` does not measure (`make own-checks`) are
+  each seen to fail on a bad input (`make own-checks-selftest`, `make
+  sample-latency-selftest`).
 
 Open, in `signoff/pending` or below:
 
-- Top timing. Setup misses by 1,223 ps and 227 pins break the slew limit on
-  about 45 single-buffered wires from the band up the spine. The top's route
-  stage repairs on placement parasitics before its global route (repair on
-  the global route's parasitics took ten minutes a pass in the spine), and
-  global routing then detoured these wires over the thin lower layers. Hold
-  misses by 75.2 ps at FF, mostly on scan paths into the output registers.
-  The signed-off top was streamed without its ECO stage; an ECO run on a copy
-  of R11 is recorded in `runs/top_route.rst`.
-- The output stream's port registers sit behind a clock gate and arrive 62 ps
-  after the mean of the top's port registers (limit 44.4 ps), and the skew
-  over both levels is 165.7 ps. The tree's delay buffers are tuned on
-  placement estimates.
+- Top timing. The 12 um spine has no vertical track left between the band
+  and the first row gap, so the global router sends what does not fit
+  around the first engine, up to five times the pins' distance. Setup misses
+  by 617 ps on 186 endpoints, and 151 pins break the slew limit, on such
+  wires (configuration writes to the stations, the collector's output
+  select). Resistance-aware layer assignment took setup at global route from
+  -1,175 to -275 ps on R11's placement (trial G8), but the ECO stage's full
+  reroute detours other nets again. Hold misses by 27.9 ps at FF on 22 endpoints.
+- The ECO stage repairs on extracted parasitics and then routes every net
+  again, since keeping the untouched wires made the router's first pass
+  report 900,000 markers on R11. It ended with 3 spacing markers at an
+  engine's edge, which a reroute of their two nets reduced to one (trial E5).
+  The kit's deck finds no violation there.
+- Skew over both levels is 120.2 ps against 100, between engine 6's SRAM
+  clock pins and the channelizer's earliest registers.
 - IR drop: the top's own drop is 3.6%, at the engines of the top row, which
   draw their current through the M7 straps over them; with the engine's
   0.65% the sum is 4.1% against 3%.
-- Global routing of the top's placement of the frozen netlist needs twice the
-  rounds of the earlier placement in the spine; the spine is the top's
-  bottleneck.
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
 
@@ -161,8 +165,9 @@ from an empty build folder.
 `make signoff` builds both levels from the checkout to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, route, ECO, final and
 views), runs the whole sign-off of each level and then the project's own
-checks (`make own-checks sample-latency`). It takes several hours and fails
-where any part fails. Stages also run one at a time with `make engine-synth`,
+checks (`make own-checks sample-latency`). From an empty build folder it took
+3 hours 20 minutes on 8 threads (run R13), and it fails where any part
+fails. Stages also run one at a time with `make engine-synth`,
 `engine-floorplan`, `engine-pdn`, `engine-scan`, `engine-place`,
 `engine-cts`, `engine-route`, `engine-eco`, `engine-final`,
 `engine-abstract` and the same with `top-`. A stage is redone when the
