@@ -901,3 +901,76 @@ A scratch trial on R13's ECO database (E5) removed the wires of the two
 nets with markers and routed again with the other wires kept. The router's
 first pass found 101 markers, and when it stopped at its 60th pass (29
 minutes) one marker was left on ``net2120`` at the same edge. It is not kept.
+
+Both levels on a new machine (R14)
+----------------------------------
+
+The build folder of R13 was lost with its machine, so both levels were built
+again from commit 5f6c330 with an empty ``build/``: the engine by ``make
+engine-abstract THREADS=8``, as in R13, and the top by ``make top-final
+THREADS=14``, since this machine routes about half as fast as R13's and
+8 threads would not have left time for sign-off. The top's stages before
+routing gave the same figures as R13's (its tree's report equals C9's line
+for line); from the route stage on the router's results depend on the
+thread count, so R14's top differs from R13's in its wires.
+
+The engine came out as in R10 and R13: its ECO report is the same, and
+``signoff run -j 4 signoff/zoom_engine.toml --record`` ended ``SIGNOFF PASS
+zoom_engine: 27 passed`` with setup +3.1 ps and hold +8.2 ps, and left
+``runs/signoff.csv`` unchanged.
+
+Where the top's setup misses come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session read R14's routed top before its ECO (``7_route.odb``),
+extracted it as the ECO stage does, and for each of the 115 endpoints with
+negative setup slack listed every net of the worst path with its pins'
+half-perimeter, its routed length (``report_wire_length -detailed_route``) and
+the extent of its global-route guides. The worst slack was -583.5 ps, the
+ECO stage's own figure. Of the 115 endpoints, 86 are the stations'
+``cfg_wdata_out`` registers, ten or eleven in each station. Fifteen nets on
+these paths run 466 to 517 um for a half-perimeter of 86 to 171 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (examples)
+     - Half-perimeter (um)
+     - Routed (um)
+     - Guides (um)
+   * - ``net2759`` (``cfg_wdata`` toward station 3)
+     - 89.5
+     - 509.6
+     - 522.1
+   * - ``net2761``
+     - 86.0
+     - 517.3
+     - 523.8
+   * - ``net2775``
+     - 100.3
+     - 507.6
+     - 519.3
+   * - ``net2981``
+     - 114.7
+     - 481.8
+     - 501.0
+   * - ``net3522``
+     - 161.2
+     - 476.1
+     - 486.2
+
+Each routed length is within 4% of its guides' extent, so the detailed
+router follows the global route and the detour is the global router's.
+Resistance-aware assignment puts most of the detour on M6 and M7 (the
+guides of ``net2759`` hold 10 boxes on M6 and 3 on M7), yet each of these
+nets is a ``BUFx2`` or ``BUFx3`` (LVT) from placement repair driving a single
+load over 500 um: on ``cfg_wdata[22]`` toward
+station 3 the arrival grows by 958 ps from the driver of ``net2759`` to the
+next one. The route stage's own estimate on the global route's parasitics
+read -196.2 ps for the same wires, a third of what extraction reads. Repair
+at the route stage, which prices such wires at their half-perimeter or at the
+global route's layer resistance, cannot see the miss; the ECO sees it and
+buffers between the pins, and its new route detours again. A fix has to give
+the configuration bus (32 data bits, address, write and valids, shared by all
+eight stations) its own vertical tracks between the band and the first row
+gap, or place its repeaters along the path that the spine can hold.
