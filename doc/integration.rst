@@ -28,8 +28,8 @@ the views stage writes the LEF and the Liberty views one corner a session.
        (the east column mirrored); the SRAMs inside the engines have no
        layout in the kit and stay as empty cells of their names
    * - ``bagworm_spec/final/bagworm_spec.lef``
-     - abstract of the top: outline, pins, 30 supply pins on M9 and 207
-       signal pins on M5, obstructions of the layers it uses
+     - abstract of the top: outline, 207 signal pins on M5, ``VDD``
+       and ``VSS`` on 15 M9 straps each, obstructions of the layers it uses
    * - ``bagworm_spec/final/bagworm_spec_{SS,TT,FF}.lib``
      - timing views at the three corners, each written in a session of its
        own from the extracted top with the engines' views, from constraints

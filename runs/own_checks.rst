@@ -158,6 +158,74 @@ engine (an older global route, detail-routed for the purpose): 0.48% on VDD and
 0.45% on VSS at the typical corner. That database is not the design's and the
 figures serve only to show the format.
 
+Results on R14
+--------------
+
+``make own-checks`` and ``make sample-latency`` ran from 13:04 on the final
+outputs of run R14, the engine's of 09:27 and the top's of 12:59, both built
+from an empty build folder on a new machine, beside the top's sign-off. The
+IR check ran again by itself once that sign-off had written its report
+(``checks/ir_drop/run.sh`` with the same settings). ``make own-checks`` failed and ``make sample-latency`` passed. The
+flat figures rest on the typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - setup slack, ``func`` and ``shift`` at SS
+     - -520.2 ps (TNS -25,467 ps), +132.8 ps; fail
+     - 0
+   * - hold slack at SS and FF
+     - +1.9 ps at SS, -32.7 ps (TNS -747 ps) at FF; fail
+     - 0
+   * - insertion delay at SS
+     - 527.4 ps, pass
+     - at most 595 ps
+   * - skew at SS with variation (spread of late arrivals)
+     - 120.6 ps (69.4 ps), fail
+     - at most 100 ps
+   * - engine latency at SS, every slot
+     - 204.5 to 205.1 ps against 204 ps, pass
+     - within 25 ps
+   * - engine clock pins at SS (not judged)
+     - 276.4 to 290.2 ps against the budget's 270 ps
+     -
+   * - clock slew
+     - no limit in the SDCs, not judged (largest 137.2 ps at ``clk_trunk1/A``)
+     -
+   * - engine utilization
+     - 52.78%, pass
+     - 53% (52.5 to 53.5%)
+   * - widest channel between engines
+     - 12.000 um (spine), 6.206 um (rows); pass
+     - at most 12 um
+   * - SLVT share, engine and top
+     - 26.64%, 15.31%; pass
+     - at most 35%
+   * - hold buffers, engine and top
+     - 4.46%, 5.71% of cell area; pass
+     - under 10%
+   * - IR drop over both levels
+     - VDD 4.09% (0.52 + 3.57), VSS 3.95% (0.65 + 3.29); fail
+     - at most 3% together
+   * - four-state simulation, both final netlists
+     - pass
+     -
+   * - scan shift, engine and top final databases
+     - pass (engine 8 chains, 3,947 flops; top 9 chains, 38,800 flops
+       through the engines)
+     -
+   * - sample latency in the final netlists
+     - 4 registers on every path of all 8 engines, pass
+     - 4 cycles
+
+In ``make own-checks`` the IR check failed for want of the top's sign-off
+report, which the sign-off running beside it had not written yet, as the
+check is meant to. The skew's worst pair at SS is an SRAM clock pin of engine
+0 (late) against a register of bin select's control (early).
+
 Results on R13
 --------------
 

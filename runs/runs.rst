@@ -456,6 +456,39 @@ views.
      -
      -
      - Both levels from an empty build (R13)
+   * - R14
+     - ``zoom_engine``
+     - ``make engine-abstract`` from an empty build on a new machine, sign-off
+       with ``--record``
+     - +3.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,400
+     - Both levels on a new machine (R14)
+   * - R14
+     - ``bagworm_spec``
+     - ``make top-final THREADS=14`` from an empty build, route, ECO, final,
+       sign-off with ``--record``
+     - -520.2
+     - -25,467
+     - -32.7
+     - 0
+     - 0 (390 windows)
+     - 5,963
+     - Both levels on a new machine (R14)
+   * - D1
+     - ``bagworm_spec``
+     - routed and guide length of the nets on R14's failing paths before the
+       ECO (scratch)
+     - -583.5 (flow's extraction)
+     -
+     - -6.2
+     -
+     -
+     -
+     - Where the top's setup misses come from
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

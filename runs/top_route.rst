@@ -974,3 +974,96 @@ buffers between the pins, and its new route detours again. A fix has to give
 the configuration bus (32 data bits, address, write and valids, shared by all
 eight stations) its own vertical tracks between the band and the first row
 gap, or place its repeaters along the path that the spine can hold.
+
+The top's route and ECO stages (R14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage added 228 cells on placement parasitics (17 hold buffers),
+routed globally with no overflow (453,442 um, 18 minutes 31 seconds on this
+machine) and in detail to no marker after 21 stubborn-tile passes. Its
+estimate on the global route's parasitics read setup -196.2 ps (TNS -6,163
+ps) and hold -26.8 ps, against -211.7 ps and -26.6 ps in R13. The ECO stage
+then read, repaired and routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage (flow's extraction, SS; hold at FF)
+     - R13
+     - R14
+   * - before: setup, hold, slew/load/fanout misses
+     - -565.0 ps, -20.2 ps, 175
+     - -583.5 ps, -6.2 ps, 147
+   * - changed cells, hold buffers added
+     - 966 (360 resized, 128 buffers, 478 hold buffers)
+     - 422 changed, 776 nets touched, 181 hold buffers
+   * - new global route
+     - no overflow, 454,136 um
+     - no overflow, 456,514 um (21 minutes)
+   * - after: setup, hold, misses, router markers
+     - -617.1 ps, -27.9 ps, 176, 3
+     - -520.2 ps, -32.7 ps, 104, 1
+
+As in R13, the reroute undoes part of the repair: hold was repaired to the
+margin on extracted parasitics and reads -32.7 ps after the new route. The
+one marker lies at the same edge as R13's three: M4 spacing between
+``net2095`` and the west edge of ``u_engine4`` at (196.05, 56.46) um.
+
+Sign-off of R14
+~~~~~~~~~~~~~~~
+
+``signoff run -j 12 signoff/bagworm_spec.toml --record --out
+build/signoff/top_full`` ran on the final database, beside ``make
+own-checks`` for the first hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R13
+     - R14
+   * - setup, func SS
+     - -617.1 ps on 186 endpoints
+     - -520.2 ps on 115 endpoints (``router_cfg_wdata[18]_reg`` to
+       ``u_station7.cfg_wdata_out[18]_reg``); TT -201.7 ps on 61; FF
+       -88.3 ps on 7 (``m_axis_tready`` to ``u_collector.count[1]_reg``)
+   * - setup, shift SS
+     - -286.1 ps
+     - passes
+   * - hold, FF
+     - -27.9 ps on 22 endpoints
+     - -32.7 ps on 134 endpoints (``u_gain_core.engine[0]_reg`` to the scan
+       input of ``u_channelizer.u_bin_select.staging[0][7]_reg``); TT -14.4
+       ps on 9
+   * - slew, SS
+     - 151 pins, up to 2.54 ns
+     - 93 pins, up to 2.61 ns
+   * - load, SS
+     - 20 pins, up to 133 fF
+     - 8 pins, up to 131 fF
+   * - router markers
+     - 3
+     - 1
+   * - IR drop, VDD and VSS
+     - 3.57%, 3.29%
+     - 3.57%, 3.29% (25 mV at ``u_engine3``, 23 mV at ``u_engine7``)
+   * - cell area (taps and fill aside)
+     - 5,984.9 um2
+     - 5,963.0 um2 in 38,802 cells
+   * - port skew, worst corner
+     - 34.5 ps
+     - 37.0 ps (limit 44.4)
+   * - DRC, 390 windows
+     - 0
+     - 0 (180,510 markers in 17 rules that stock blocks break, not judged)
+   * - power
+     - 283.1 mW
+     - 283.0 mW
+
+It ended after 68 minutes on this machine, most of them in the deck's 390
+windows (3,994 s, beside the other checks)::
+
+    SIGNOFF OPEN bagworm_spec (not signed off): 25 passed; open: routing, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote R14's figures to ``runs/signoff.csv``. Every open item has its row
+in ``signoff/pending``, brought to R14.

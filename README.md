@@ -10,18 +10,19 @@ gain. A collector merges the eight spectra onto a 64-bit AXI4-Stream output,
 and an AHB-Lite slave on a 250 MHz fabric clock holds the settings and gain
 tables. The block is built in ASAP7 from SystemVerilog with our own Yosys and
 OpenROAD flow. Routed, it has about 289,000 cells (eight engines of
-31,267 and a top of 39,088, taps included) and 40 SRAMs, five per engine.
+31,267 and a top of 38,802, taps and fill aside) and 40 SRAMs, five per engine.
 
-![Top level, final GDS of run R13 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
+![Top level, final GDS of run R14 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
 
-The design is **not signed off**. Run R13 built both levels with `make
-signoff` from the frozen RTL and an empty build folder, routed them to GDS
-through their ECO stages and judged each with the whole of `signoff`.
+The design is **not signed off**. Run R14 built both levels from the frozen
+RTL and an empty build folder on a new machine (`make engine-abstract
+top-final`), routed them to GDS through their ECO stages and judged each with
+the whole of `signoff --record`. Run R13 had done the same by `make signoff`.
 
 - The engine passes: `SIGNOFF PASS zoom_engine`.
-- The top ends `SIGNOFF OPEN`. Setup misses by 617 ps and hold by 28 ps,
-  151 pins break the slew limit on wires that global routing detours around
-  the engines, the router left 3 spacing markers at an engine's edge, and
+- The top ends `SIGNOFF OPEN`. Setup misses by 520 ps and hold by 33 ps,
+  93 pins break the slew limit on wires that global routing detours around
+  the engines, the router left 1 spacing marker at an engine's edge, and
   the static IR drop is 3.6% against the top's share of 2%. DRC, LVS,
   equivalence, port skew, the benches, gate-level simulation and the other
   checks pass.
@@ -32,7 +33,7 @@ cause as far as we found it.
 ## RTL freeze and outline
 
 The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Both
-levels of run R13 were built from it by `make signoff`. Later changes to the
+levels of runs R13 and R14 were built from it. Later changes to the
 design go through the ECO flow.
 
 The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
@@ -46,34 +47,34 @@ Figures name the run that gave them; `runs/runs.rst` lists the runs and their
 records. Figures on SRAM paths rest on the kit's typical-only SRAM views and
 are estimates, as are the power and IR figures, which rest on the SRAMs'
 stated power. Flat figures come from the project's own scripts (`make
-own-checks`) on both levels of run R13. The engine of R13 is the same as
-that of run R10, figure for figure.
+own-checks`) on both levels of run R14. The engine of R14 is the same as
+that of runs R10 and R13, figure for figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R13 |
-| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R13 |
-| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -617.1 ps, hold -27.9 ps (sign-off) | R13 |
-| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -617.1 ps (`func`), -286.1 ps (`shift`); hold -27.9 ps | R13 |
-| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 120.2 ps | R13 |
-| Insertion delay | <= 595 ps | 529.5 ps | R13 |
-| Engine latency within 25 ps of its budget, every slot | budget 204 ps | 204.5 to 205.0 ps | R13 |
-| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 144.5 ps); sign-off's clock-pin slew passes at both levels | R13 |
-| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps, top 34.5 ps | R13 |
+| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R14 |
+| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R14 |
+| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -520.2 ps, hold -32.7 ps (sign-off) | R14 |
+| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -520.2 ps (`func`), +132.8 ps (`shift`); hold -32.7 ps | R14 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 120.6 ps | R14 |
+| Insertion delay | <= 595 ps | 527.4 ps | R14 |
+| Engine latency within 25 ps of its budget, every slot | budget 204 ps | 204.5 to 205.1 ps | R14 |
+| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 137.2 ps); sign-off's clock-pin slew passes at both levels | R14 |
+| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps, top 37.0 ps | R14 |
 | Fine channels per 1,000 cycles, integration length 1 | >= 500 | 500 | top bench, run workload |
-| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R13 netlists |
-| Engine utilization | 53% | 52.78% | R13 |
-| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R13 |
-| SLVT share | <= 35% | engine 26.6%, top 15.2% | R13 |
-| Hold buffers | < 10% of cell area | engine 4.5%, top 6.1% | R13 |
-| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | VDD 4.09%, VSS 3.95% (engine 0.52% and 0.65%, top 3.57% and 3.29%) | R13 |
-| Global route overflow | 0 | engine 0, top 0 | R13 |
-| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean (the router's own check left 3 markers) | R13 |
-| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R13 |
-| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R13 |
-| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R13 |
-| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines (38,800 flops), pass | R13 |
-| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,820 per engine, 32,033 top | R13 |
+| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R14 netlists |
+| Engine utilization | 53% | 52.78% | R14 |
+| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R14 |
+| SLVT share | <= 35% | engine 26.6%, top 15.3% | R14 |
+| Hold buffers | < 10% of cell area | engine 4.5%, top 5.7% | R14 |
+| Static IR drop per rail, both levels together | <= 3% (engine share 1%) | VDD 4.09%, VSS 3.95% (engine 0.52% and 0.65%, top 3.57% and 3.29%) | R14 |
+| Global route overflow | 0 | engine 0, top 0 | R14 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean (the router's own check left 1 marker) | R14 |
+| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R14 |
+| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R14 |
+| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R14 |
+| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines (38,800 flops), pass | R14 |
+| Cells at synthesis | about 25,000 per engine, 17,000 top | 27,820 per engine, 32,033 top | R14 |
 
 ## What is closed and what is open
 
@@ -96,7 +97,10 @@ Closed in this state:
   the bumps, resistance-aware global routing with no overflow, the top's own
   ECO stage, and GDS with the engines' layout. Port skew now passes.
 - `make signoff` ran once from an empty build folder (run R13, 3 hours 20
-  minutes on 8 threads) and gave the figures above. The project's own checks
+  minutes on 8 threads). Run R14 built both levels again from an empty build
+  folder on a new machine, which routes about half as fast: the engine on 8
+  threads (1 hour 19 minutes, the same figures as R13) and the top on 14 (3
+  hours 31 minutes), and gave the figures above. The project's own checks
   for every target that `signoff` does not measure (`make own-checks`) are
   each seen to fail on a bad input (`make own-checks-selftest`, `make
   sample-latency-selftest`).
@@ -106,18 +110,23 @@ Open, in `signoff/pending` or below:
 - Top timing. The 12 um spine has no vertical track left between the band
   and the first row gap, so the global router sends what does not fit
   around the first engine, up to five times the pins' distance. Setup misses
-  by 617 ps on 186 endpoints, and 151 pins break the slew limit, on such
-  wires (configuration writes to the stations, the collector's output
-  select). Resistance-aware layer assignment took setup at global route from
-  -1,175 to -275 ps on R11's placement (trial G8), but the ECO stage's full
-  reroute detours other nets again. Hold misses by 27.9 ps at FF on 22 endpoints.
+  by 520 ps on 115 endpoints, and 93 pins break the slew limit, on such
+  wires. On R14's routed top before its ECO, 86 of the 115 failing
+  endpoints were the stations' configuration write data, and 15 nets on
+  their paths ran 466 to 517 um for 86 to 171 um of pin distance, each from
+  one `BUFx2` or `BUFx3`; the detailed router follows the global router's
+  detour to within 4%.
+  Resistance-aware layer assignment took setup at global route from -1,175
+  to -275 ps on R11's placement (trial G8), but the ECO stage's full reroute
+  detours nets again. Hold misses by 32.7 ps at FF on 134 endpoints, the
+  worst at a scan input of bin select's staging registers.
 - The ECO stage repairs on extracted parasitics and then routes every net
   again, since keeping the untouched wires made the router's first pass
-  report 900,000 markers on R11. It ended with 3 spacing markers at an
-  engine's edge, which a reroute of their two nets reduced to one (trial E5).
-  The kit's deck finds no violation there.
-- Skew over both levels is 120.2 ps against 100, between engine 6's SRAM
-  clock pins and the channelizer's earliest registers.
+  report 900,000 markers on R11. It ended with 1 spacing marker at the west
+  edge of engine 4 (3 in R13 at the same edge). The kit's deck finds no
+  violation there.
+- Skew over both levels is 120.6 ps against 100, between engine 0's SRAM
+  clock pins and bin select's earliest registers.
 - IR drop: the top's own drop is 3.6%, at the engines of the top row, which
   draw their current through the M7 straps over them; with the engine's
   0.65% the sum is 4.1% against 3%.
@@ -128,7 +137,7 @@ Open, in `signoff/pending` or below:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration guide |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbenches of both levels and the latency check |
 | `model/` | the bit-true Python reference model and its tests; `make_cases.py` writes `tests/cases/` |
