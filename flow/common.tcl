@@ -6,14 +6,15 @@ set build_dir $::env(LEVEL_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-set_thread_count $::env(THREADS)
-
 # Hardened blocks that a level instantiates add their views here.
 set level_lefs {}
 proc level_libs {corner} {
   return {}
 }
 source $level_dir/settings.tcl
+
+# Routing and repair depend on the thread count, so each level pins its own.
+set_thread_count $flow_threads
 
 suppress_message STA 1212
 

@@ -52,3 +52,7 @@ output_ns = [0.0, 1.8]
 [[goal]]
 figure = "bench_fine_channels_per_kcycle"
 min = 500                           # N/2 fine channels per engine every 8N cycles, eight engines
+
+[[goal]]
+figure = "die_area_um2"
+max = 188453                        # outline at RTL freeze, 380.16 x 495.72 um: engines at 53%, 12 um spine, aspect 1.3

@@ -23,3 +23,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 20110                         # outline at RTL freeze, 183.00 x 109.89 um at 53% utilization

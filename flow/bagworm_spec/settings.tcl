@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/bagworm_spec/engine_pins.tcl
 
+# THREADS
+set flow_threads 12                              ;# every stage, whatever make is given
+
 # OUTLINE
 set core_margin 1.08
 set spine_width 12.0

@@ -1,3 +1,6 @@
+# THREADS
+set flow_threads 8                               ;# every stage, whatever make is given
+
 # OUTLINE
 # The width is chosen so that the top, two columns of four engines around the 12 um spine
 # above the south band, comes out 1.3 high to 1 wide. The height follows from the
