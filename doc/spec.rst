@@ -426,6 +426,97 @@ Engines route on M1 to M6 and the top on M1 to M7. The macros obstruct M1 to
 M4, so engine signals cross them on M5 and M6, and the top's spine wires run on
 M7 over the engines.
 
+Spine track budget
+~~~~~~~~~~~~~~~~~~
+
+Every net between the band and a station or an engine's pins rises through the
+spine or over an engine. The table counts the vertical tracks that the top has
+across the spine and over the engines beside it, and the horizontal tracks of a
+row gap on one side of the spine, on the floorplan of run R14. The power grid's
+straps are taken off, and global routing holds back another 15% of each layer.
+The station registers' pin access, on M2 and M3 in the spine, comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layers
+     - Tracks
+     - Free of straps
+     - After the 15% reserve
+   * - spine, 12 um wide
+     - M3, M5, M7
+     - 333, 249, 187
+     - 323, 226, 166
+     - 608
+   * - over one engine, 183 um wide
+     - M7
+     - 2,860
+     - 2,512
+     - 2,135
+   * - one side of a row gap, 6.21 um high
+     - M2, M4, M6
+     - 173, 130, 98
+     - 145, 130, 85
+     - 306
+
+The demand at the spine's foot, between the band and the first row gap, is
+the sum of the groups below. The readout and read-data buses run from station
+to station, so only stations 0 and 4 send theirs through the foot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets
+     - Through the foot
+   * - sample buses (``smp_valid``, ``smp_frame`` and ``smp_integ`` shared;
+       ``smp_data``, ``cfg_unity`` and ``rdo_ready`` for each station)
+     - 3 + 8 x 18
+     - 147
+   * - configuration (``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` shared;
+       ``cfg_valid`` for each station)
+     - 41 + 8
+     - 49
+   * - station status (``rdo_pending``, ``rdo_valid``, ``cfg_done``,
+       ``cfg_refused``, ``sts_overrun``)
+     - 8 x 5
+     - 40
+   * - readout and read-data column buses (``rdo_last``, ``rdo_data``,
+       ``rdo_seq``, ``cfg_rdata``)
+     - 2 x 105
+     - 210
+   * - scan chains into engine 0 and out of engine 4
+     - 2 x 9
+     - 18
+   * - reset and clock trunk
+     - 2
+     - 2
+   * - total
+     -
+     - 466
+
+With all of it in the spine the foot needs 466 of its 608 tracks (77%) before
+pin access, and global routing of R14 sent the overflow around engine 0 along
+the die's edge. The global router also took the engines' whole area as blocked
+when M7 was its top layer, M7 included, so no net could use the tracks over an
+engine. With M8 in its range and all of M8 held back, M7 over the engines is
+open to it, while detailed routing still ends at M7.
+
+The sample and configuration nets of the stations above the first gap are
+therefore planned at the floorplan. Each column has a trunk on M7 20 um from
+the spine's edge. A repeater stands in the band's top rows below the trunk and
+one in each gap that the net passes, and each net turns into the spine in the
+gap below its station. That takes 3 + 3 x 18 + 41 + 3 = 101 nets out of the
+foot on each side (202 nets in all, with 694 repeaters). The stations' status
+nets stay in the spine, because the collector's arbitration follows them in
+the same cycle and a planned path would lengthen it. The foot then carries the
+column buses, stations 0 and 4's own nets, the status nets, scan, the reset
+and the trunk: 396 tracks at the band's edge (65%), falling to about 270
+(44%) above the configuration pins of engines 0 and 4. Over engine 0 or 4 the
+trunk needs 101 of 2,135 tracks, and a gap turns the 63 nets of one station
+on each side, against 306.
+
 Clocking
 --------
 

@@ -470,6 +470,95 @@ foreach inst $clock_structure {
 }
 estimate_parasitics -placement
 
+# SCAN HOPS
+# A chain that steps from a register of the band or a gate to one behind the trunk (a spine
+# tap or an engine) goes from a branch of cells to one with the trunk's wire in it, and that
+# branch is relatively later at FF than at SS. In R14 such steps failed hold at FF by up to
+# 32.7 ps after the ECO's reroute had slowed the trunk by 25 ps. Each such scan input takes
+# delay cells of its own until its hold slack covers that shift, so that the functional paths
+# into the same registers keep their timing.
+set scan_delay_cell BUFx2_ASAP7_75t_L           ;# about 15 ps at FF
+set scan_hold_margin 25.0                       ;# ps, the trunk's shift after routing
+set scan_delay_limit 6                          ;# cells at one scan input
+set behind_trunk [dict create]
+set nets [lmap tap $spine_taps {output_net [$block findInst $tap]}]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      dict set behind_trunk [$inst getName] 1
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      lappend nets [output_net $inst]
+    }
+  }
+}
+
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[is_flop $inst]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set scan_inputs {}
+foreach name [dict keys $behind_trunk] {
+  set input [[$block findInst $name] findITerm SI]
+  if {$input ne "NULL"} {
+    lappend scan_inputs $input
+  }
+}
+dict for {slot budget} $engine_budgets {
+  foreach iterm [[$block findInst [dict get $budget instance]] getITerms] {
+    if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+      lappend scan_inputs $iterm
+    }
+  }
+}
+set scan_hops {}
+foreach input $scan_inputs {
+  set source [scan_source $input]
+  if {$source ne "NULL" && ![dict exists $behind_trunk [$source getName]]} {
+    lappend scan_hops [list [[$input getInst] getName]/[[$input getMTerm] getName] [inst_center [$input getInst]]]
+  }
+}
+
+set scan_delays 0
+set delayed_hops [dict create]
+for {set round 0} {$round < $scan_delay_limit} {incr round} {
+  set short 0
+  foreach hop $scan_hops {
+    lassign $hop name location
+    set pin [get_pins $name]
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$path eq "" || [get_property $path slack] >= $scan_hold_margin} {
+      continue
+    }
+    insert_buffer -buffer_cell $scan_delay_cell -load_pins $pin -location $location \
+      -buffer_name scan_delay -net_name scan_delay_net
+    dict set delayed_hops $name 1
+    incr scan_delays
+    incr short
+  }
+  estimate_parasitics -placement
+  if {$short == 0} {
+    break
+  }
+}
+puts "Scan hops from the band or a gate to behind the trunk: [llength $scan_hops],\
+  [dict size $delayed_hops] with $scan_delays delay cells"
+
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, which the built tree now sets.
 set ::clock_tree_built 1
@@ -517,7 +606,7 @@ foreach inst [$block getInsts] {
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if {![dict exists $placed [$inst getName]]} {
+  if {![dict exists $placed [$inst getName]] || [string match scan_delay* [$inst getName]]} {
     lappend hold_buffers $inst
   }
 }
@@ -565,6 +654,9 @@ puts $handle [format "%-32s %6.1f" "core flops and engines, latest" [tcl::mathfu
 set clock_slews [lmap pin [concat $core_flop_pins [flop_clock_pins hclk]] {get_property $pin slew_max_rise}]
 puts $handle [format "%-32s %6.1f" "flop clock slew, worst" [tcl::mathfunc::max {*}$clock_slews]]
 puts $handle [format "%-32s %6d" "clock buffers beyond leaves" $reach_buffers]
+puts $handle [format "%-32s %6d" "scan hops behind the trunk" [llength $scan_hops]]
+puts $handle [format "%-32s %6d" "  with delay cells" [dict size $delayed_hops]]
+puts $handle [format "%-32s %6d" "  delay cells" $scan_delays]
 set gate_delays 0
 dict for {group count} $delay_counts {
   if {$group in {band spine}} {

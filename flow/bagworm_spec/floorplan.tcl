@@ -122,6 +122,147 @@ for {set i 1} {$i < [llength $west_rows]} {incr i} {
 }
 puts "Row gap blockages: $gaps"
 
+# SPINE ROUTES
+# Between the band and the first row gap the spine has no vertical track to spare. The sample
+# and configuration nets of the stations above that gap therefore rise on M7 over the engines
+# beside the spine and turn into it in a row gap. A repeater stands at each turn: in
+# the band below the column's trunk and in every gap that the net passes. The route stage
+# keeps their nets out of repair, so that path and wire stay as planned here. Scan insertion
+# must reconnect the stations' registers first.
+set trunk_offset 20.0                            ;# from the spine's edge, over each column
+set repeater_pitch 3.0
+set repeater_cell BUFx4_ASAP7_75t_L
+set inbound_registers {smp_valid_out smp_frame_out smp_integ_out smp_data_out cfg_unity_out rdo_ready_out
+  cfg_valid_out cfg_write_out cfg_addr_out cfg_wdata_out}
+
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
+set repeater_width [$repeater_master getWidth]
+set engine_boxes [dict create]
+dict for {slot budget} $engine_budgets {
+  dict set engine_boxes [dict get $budget column],[dict get $budget row] [[$block findInst [dict get $budget instance]] getBBox]
+}
+set halo [expr {round($engine_halo * $dbu)}]
+
+# Repeater sites: level 0 is the band's top rows, level g the gap below engine row g.
+proc spine_sites {column level} {
+  global block dbu engine_boxes halo spine_x0 spine_x1 trunk_offset repeater_pitch repeater_width row_step
+  set upper [dict get $engine_boxes $column,$level]
+  set y_top [expr {[$upper yMin] - $halo}]
+  if {$level == 0} {
+    set y_bottom [expr {$y_top - 10 * $row_step}]
+  } else {
+    set y_bottom [expr {[[dict get $engine_boxes $column,[expr {$level - 1}]] yMax] + $halo}]
+  }
+  if {$column eq "west"} {
+    set trunk [expr {round(($spine_x0 - $trunk_offset) * $dbu)}]
+    set step [expr {-round($repeater_pitch * $dbu)}]
+  } else {
+    set trunk [expr {round(($spine_x1 + $trunk_offset) * $dbu)}]
+    set step [expr {round($repeater_pitch * $dbu)}]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_bottom && [$box yMax] <= $y_top && [$box xMin] < $trunk && [$box xMax] > $trunk} {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $y_bottom && [$box yMax] <= $y_top} {
+        lappend taken [list [$box yMin] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set sites {}
+  for {set column_index 0} {$column_index < 40} {incr column_index} {
+    foreach row $rows {
+      lassign $row y row_x0 row_x1 orient site
+      set x [expr {$trunk + $column_index * $step}]
+      set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
+      if {$x < $row_x0 || $x + $repeater_width > $row_x1} {
+        continue
+      }
+      set clear 1
+      foreach other $taken {
+        lassign $other other_y other_x0 other_x1
+        if {$other_y == $y && $x < $other_x1 + $site && $x + $repeater_width + $site > $other_x0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend sites [list $x $y $orient]
+      }
+    }
+  }
+  return $sites
+}
+
+set free_sites [dict create]
+foreach column {west east} {
+  foreach level {0 1 2 3} {
+    dict set free_sites $column,$level [spine_sites $column $level]
+  }
+}
+
+proc add_spine_repeater {loads column level} {
+  global block free_sites repeater_cell spine_repeaters
+  set sites [dict get $free_sites $column,$level]
+  if {[llength $sites] == 0} {
+    error "no repeater site left in the $column column at level $level"
+  }
+  lassign [lindex $sites 0] x y orient
+  dict set free_sites $column,$level [lrange $sites 1 end]
+  insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list [microns $x] [microns $y]] \
+    -buffer_name spine_repeater -net_name spine_route
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+  set repeater [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  $repeater setOrient $orient
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus FIRM
+  lappend spine_repeaters $repeater
+}
+
+set inbound [dict create]
+set planned_nets 0
+set spine_repeaters {}
+dict for {slot budget} $engine_budgets {
+  set row [dict get $budget row]
+  if {$row == 0} {
+    continue
+  }
+  set column [dict get $budget column]
+  foreach name $inbound_registers {
+    foreach register [get_cells -quiet "u_station$slot.${name}*_reg"] {
+      set pin [get_pins -of_objects $register -filter "name == D"]
+      dict lappend inbound [list $column [get_full_name [get_nets -of_objects $pin]]] [list $row $pin]
+    }
+  }
+}
+dict for {key loads} $inbound {
+  set column [lindex $key 0]
+  set pins [lmap load $loads {lindex $load 1}]
+  add_spine_repeater $pins $column 0
+  for {set level 1} {$level <= 3} {incr level} {
+    set pins {}
+    foreach load $loads {
+      if {[lindex $load 0] >= $level} {
+        lappend pins [lindex $load 1]
+      }
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    add_spine_repeater $pins $column $level
+  }
+  incr planned_nets
+}
+puts "Spine routes planned: $planned_nets nets, [llength $spine_repeaters] repeaters"
+
 # SIZE REPORT
 set areas [netlist_areas]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]

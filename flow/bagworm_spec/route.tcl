@@ -11,8 +11,13 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer rc} $layer_rc {
+  set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+}
+set_wire_rc -signal {*}$signal_wire_rc
+set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $global_route_top_layer 1.0
 
 # PORT BUFFERS
 # The scan stitcher joins each chain's last flop straight to its scan_out port, after the
@@ -32,6 +37,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr port_buffers
 }
 detailed_placement
+
+# PLANNED SPINE ROUTES
+# The nets that the floorplan's repeaters drive run on M7 over the engines, which the estimate
+# does not know, so repair leaves them as planned.
+set planned_nets [get_nets -of_objects [get_pins -quiet spine_repeater*/Y]]
+if {[llength $planned_nets] == 0} {
+  error "no planned spine route found"
+}
+set_dont_touch $planned_nets
 
 # REPAIR
 # At the top, repair on the global route's parasitics reroutes each changed net at once, and
@@ -66,6 +80,30 @@ report_to route_global.txt \
 global_connect
 check_placement -verbose
 
+# HOLD AT GLOBAL ROUTE
+# Placement parasitics price the trunk as M5 wire with no neighbours, and R14's global route
+# read hold 27 ps short. Hold that the global route's parasitics show short is repaired
+# before the wires are drawn.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# No guide may stand on the held-back layer, or detailed routing would leave the net open.
+set held_back_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq $global_route_top_layer} {
+      incr held_back_guides
+    }
+  }
+}
+if {$held_back_guides > 0} {
+  error "$held_back_guides global-route guides on $global_route_top_layer"
+}
+
 set hold_buffers {}
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -96,6 +134,7 @@ if {[check_antennas -report_file $report_dir/route_antennas.txt] > 0} {
 }
 
 # DETAILED ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $report_dir/route_antennas.txt]
 

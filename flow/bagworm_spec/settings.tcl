@@ -51,18 +51,36 @@ set tap_distance 25.0
 set rail_pitch 0.54
 set strap5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set strap7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-# The M9 straps run under the bumps' columns, VDD at x = 22.5 + 50i and VSS at 47.5 + 50i, and
-# the M8 straps along their rows, VDD at y = 15.5 + 50j and VSS at 40.5 + 50j. A second set with
-# the rails swapped lies 12.5 um before each, so that straps stand 12.5 um apart as before.
-# Offsets run from the core's edge, 1.08 um inside the die, to a strap's center line.
+# Sign-off's drop analysis sinks an engine's current at the middle of each of its M6 supply
+# pins, so the offset puts a strap of each rail within 0.7 um of that line in both columns
+# (x = 92.56 and 287.60 um). Width and pitch stay, to leave M7 free for the spine's nets.
+set strap7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.064}
+# M8 carries no signals: a dense mesh of the widest straps that the kit allows.
 set strap8 {
-  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 14.42 -starts_with POWER}
-  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 1.92 -starts_with GROUND}
+  {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -starts_with POWER}
 }
-set strap9 {
-  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 21.42 -starts_with POWER}
-  {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 8.92 -starts_with GROUND}
+
+# Bumps stand on a 25 um grid centred on the die, VSS where both indices are even and VDD where
+# both are odd. Sign-off sinks an engine's current on its middle line, so that line is kept 10
+# and 15 um from the nearest columns of the two rails in both engine columns. Each rail's M9
+# straps run under its bump columns, four under every pad. scripts/bump_sources.py reads these
+# lines for the sign-off feed points.
+set bump_origin {27.58 10.36}                    ;# grid's first point, die coordinates
+set bump_step 25.0
+set bump_columns 14
+set bump_rows 20
+set bump_nets {VSS VDD}                          ;# at even and odd indices
+# Straps under one pad stand 2.4 um apart, since pdngen silently dropped every other one at
+# 1.0 and 1.2 um.
+set bump_straps {-6.6 -2.2 2.2 6.6}             ;# M9 strap centres from a pad's centre
+set bump_points {-6.0 0.0 6.0}                  ;# feed points along each strap
+set strap9 {}
+foreach net $bump_nets column {0 1} {
+  set x [expr {[lindex $bump_origin 0] + $column * $bump_step}]
+  foreach shift $bump_straps {
+    lappend strap9 [list -nets $net -width 2.0 -pitch [expr {2 * $bump_step}] \
+      -offset [expr {$x + $shift - $core_margin}]]
+  }
 }
 
 # ROUTING
@@ -73,10 +91,21 @@ set max_routing_layer M7
 # spine's nets by hundreds of microns.
 set routing_adjustment 0.15                      ;# share of each layer's tracks held back at global route
 set min_clock_routing_layer M4                  ;# clock wires on the wider layers, as the tree was priced
+# With M7 as its top layer the global router takes every layer over the engines as blocked, M7
+# too, and sends the spine's overflow around them. With M8 in its range and all of M8's tracks
+# held back, it routes on M7 over the engines. Detailed routing stays at M7.
+set global_route_top_layer M8
 
 # REPAIR
 set setup_margin 10.0
 set hold_margin 5.0
+# Wire RC fitted to extraction of R14's routed top, vias included: per um of signal wire for
+# placement estimates, and per layer for the global route's.
+set signal_wire_rc {-resistance 0.0334 -capacitance 0.183}
+set layer_rc {
+  M2 {0.0356 0.165} M3 {0.0334 0.181} M4 {0.0230 0.182}
+  M5 {0.0210 0.205} M6 {0.0146 0.155} M7 {0.0143 0.208}
+}
 
 # PLACEMENT
 set place_density 0.60
