@@ -309,3 +309,6 @@ gds-pictures:
 	mkdir -p runs/pictures
 	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(ENGINE_FINAL)/$(ENGINE).gds runs/pictures/$(ENGINE)_gds.png --layers 30,40,50,60,100
 	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(TOP_FINAL)/$(TOP).gds runs/pictures/$(TOP)_gds.png --layers 50,60,70,100
+
+# HAND-OFF
+include mk/handoff.mk

@@ -129,6 +129,18 @@ record setup_slack_ps [slack_ps max]
 record hold_slack_ps [slack_ps min]
 record setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 record hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+record setup_failing_endpoints [sta::endpoint_violation_count max]
+record hold_failing_endpoints [sta::endpoint_violation_count min]
+foreach {check min_max} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    record ${check}_worst_startpoint -
+    record ${check}_worst_endpoint -
+  } else {
+    record ${check}_worst_startpoint [get_full_name [get_property $path startpoint]]
+    record ${check}_worst_endpoint [get_full_name [get_property $path endpoint]]
+  }
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew cap fanout} > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew cap fanout} > $out/hold_paths.txt
 
@@ -246,6 +258,9 @@ foreach limit $clock_slew_limits {
 }
 close $limits
 record clock_slew_limits [llength $clock_slew_limits]
+
+# BOUNDARY PATHS
+source [file join [file dirname [info script]] boundary.tcl]
 
 record complete 1
 close $summary

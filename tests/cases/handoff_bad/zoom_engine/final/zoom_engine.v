@@ -1,0 +1,3 @@
+module zoom_engine (clk);
+  input clk;
+endmodule

@@ -1,0 +1,2 @@
+library (zoom_engine_FF) {
+}
