@@ -68,13 +68,14 @@ Supply
 ------
 
 The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. Its supply
-pins are the M9 straps, 1.6 um wide, that run north to south under the
-bumps' columns: ``VDD`` at x = 22.5 + 50 i um and ``VSS`` at x = 47.5 + 50 i
-um, each with a second strap of the same net 12.5 um away. The bumps stand
-every 50 um in both directions on each rail, the rails offset by 25 um
-(the specification, section Supply). The chip's bumps or its own M9 must
-land on these straps. The static drop on the grid of the top and the
-engines together exceeds the specification's 3% (README).
+pins are the M9 straps, 2.0 um wide, that run north to south under the
+bumps' columns, four straps 4.4 um apart under each column. The bumps stand
+on a 25 um grid centred on the die, with columns at x = 27.58 + 25 i um and
+rows at y = 10.36 + 25 j um, ``VSS`` where i and j are both even and ``VDD``
+where both are odd, so each rail has a bump every 50 um in both directions
+(the specification, section Supply). The chip's bumps or its own M9 must land
+on these straps. The README gives the static drop of the top and the engines
+together against the specification's 3%.
 
 Clocks
 ------

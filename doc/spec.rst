@@ -641,17 +641,162 @@ registers.
 Supply
 ~~~~~~
 
-The engine's grid has M1 rails and M5 and M6 straps, which also serve as the
-engine's supply pins and reach the macros' M4 rails. The top adds M7 straps
-over the engines, joined to their M6 pins, and an M8 and M9 mesh. The supply
-enters at bumps on M9. Each rail has a bump every 50 um in both directions,
-and the two rails are offset by 25 um, so neighbouring bumps stand 35.4 um
-apart. Each bump is a 16 um pad fed at three points along the M9 strap under
-it. For IR analysis the SRAMs take 1.5 mW (256x128) and 0.4 mW (256x32). The
-power estimate before layout is about 19 mW per engine and 170 mW for the
-block, about 1.0 W/mm2. It comes from a vectorless power report of the
-synthesized engine at the typical corner with an activity of 0.1 and no
-wires, plus the SRAM figures above, and rests on the typical-only SRAM views,
-so it is an estimate; the grid is designed for 1.5 W/mm2. The
-3% drop allowed per rail is shared out as 1% for the engine and 2% for the
-top, since their drops add.
+The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. The top's
+grid has M1 rails and M2 rails over them at the 0.54 um row pitch, M5 and M6
+straps in the south band, the spine and the row gaps, M7 straps over the whole
+core, a dense M8 mesh and M9 straps under the bumps. Over an engine the top
+has only M7 and above, and its M7 straps land on the engine's M6 supply pins.
+The engine's own grid (M1 rails, M5 and M6 straps, which also serve as its
+supply pins) is described with the engine.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Where
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - band, spine, row gaps
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - band, spine, row gaps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole core, VDD and VSS 0.128 um apart
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - whole core, VDD and VSS alternating 1.0 um apart
+   * - M9
+     - vertical
+     - 2.0
+     - four straps at 4.4 um under each bump column
+     - bump columns only
+
+Bumps
+^^^^^
+
+The supply enters at bumps on M9. The bumps stand on a 25 um grid centred on
+the die (380.16 x 495.72 um), with columns at x = 27.58 + 25 i um
+(i = 0 to 13) and rows at y = 10.36 + 25 j um (j = 0 to 19). ``VSS`` takes
+the points where i and j are both even and ``VDD`` those where both are odd.
+Each rail therefore has a bump every 50 um in both directions, the two rails
+are offset by 25 um in x and in y, and each rail has 70 bumps. A bump is a
+16 um pad that lands on the four M9 straps of its rail under it. Sign-off
+feeds each of those straps at three points, at the pad's centre and 6 um on
+either side. The M9 straps are the block's supply pins, and the chip's bumps
+must land on them.
+
+Load
+^^^^
+
+The grid is sized for the power of the sign-off workload in run R14. It is
+283.0 mW at the typical corner, of which each engine takes 31.5 mW and the
+top's own cells 30.7 mW. At 0.7 V that is 404 mA on each rail, 45.1 mA for
+each engine. An engine's outline is 183 x 109.89 um, so it draws
+2.24 uA/um2, against 2.15 uA/um2 (1.50 W/mm2) over the whole die.
+
+The static drop allowed is 3% of the supply on each rail, 21 mV. It is shared
+out as 1% for the engine and 2% (14 mV) for the top, since their drops add.
+We design the top for 1.5% (10.5 mV) to leave room for a later rise in power.
+
+Sign-off's drop analysis does not spread an engine's current over its area.
+It sinks the current at the middle of each of the engine's 20 M6 supply pins
+of a rail, 91.48 um from the engine's west edge in both orientations, so
+2.25 mA enters each pin at one point. In the die that line lies at
+x = 92.56 um for the west column and x = 287.60 um for the east column. The
+top's drop at an engine is therefore set by how far that line is from the
+nearest M7 strap and from the nearest bump column of each rail. We measured
+this on R14's database (trial W4): with M6 made ideal, the drop at the
+engines fell from 7.2 mV to 0.5 mV.
+
+Drop per layer
+^^^^^^^^^^^^^^
+
+Resistances are sign-off's: 0.38 ohm/sq on M6 and 0.401 ohm/sq on M7, M8 and
+M9, and 8.2, 8.2 and 6.3 ohm for a single V6, V7 and V8 cut.
+
+- **M6, inside the engine.** From the nearest M7 strap to the pin's middle,
+  the current runs in the 0.288 um pin at 1.32 ohm/um. With the M7 pair at
+  offset 5.064 um, one strap of each rail lies within 0.01 um of the line in
+  one engine column and 0.66 um from it in the other. At 0.66 um the pin
+  adds 1.32 x 0.66 x 10.14 / 10.8 = 0.82 ohm, or 1.8 mV. With R14's offset
+  of 2.0 um the nearest strap was 2.4 um and 3.05 um away, for 5.6 and
+  6.5 mV.
+- **M8.** Each 2.0 um strap (0.20 ohm/um) carries the current of the pins
+  within its 6 um pitch, 2.5 mA for each engine, from the M9 straps of the
+  nearest bump columns of its rail to the line. In both engine columns the
+  line lies 10 um from a column of one rail and 15 um from a column of the
+  other, so the bump's M9 straps end 2.4 um and 7.4 um from it. With the next
+  column 50 um away on the other side, the drop is 1.1 mV and 2.9 mV. The
+  rail whose column is 15 um away is the one whose M7 strap lies on the
+  line, so M6 and M8 together give about 2.9 mV on either rail in both
+  engine columns.
+- **M7.** The M8 straps of a rail cross every M7 strap at 6 um intervals, so
+  an engine pin is at most 3 um of M7 (0.74 ohm/um) from an M8 strap. Made
+  ideal in a trial, M7 took 1.2 mV off the drop at the engines.
+- **M9.** The four straps of a bump column make 8 um of M9 (0.05 ohm/um).
+  A bump's 5.8 mA (404 mA over 70 bumps) spreads 25 um to either side, and
+  the last 17 um beyond the pad add about 1 mV.
+- **Vias.** Every crossing of two straps of one rail has a full via array.
+  The arrays took 1.1 mV in R14's grid and were not measured alone in this
+  one.
+
+The sum at an engine is 5 to 6 mV, and sign-off read 4.4 to 5.6 mV. The top's own cells in the spine just
+north of the south band are fed through the spine's M1 to M6 alone, which
+stay as they are because the spine's M5 and M6 are full. Their drop stayed
+above 5 mV in a trial with M7 to M9 made ideal, which is the floor of this
+grid.
+
+.. list-table:: Drop of the top's grid, on R14's database
+   :header-rows: 1
+
+   * - Rail
+     - R14's grid (run R14)
+     - This grid on R14's database (W5)
+   * - VDD
+     - 25.0 mV (3.57%), at ``u_engine3``
+     - 7.04 mV (1.01%), at spine cells (186.5, 43.5) um; engines 4.6 to 5.6 mV
+   * - VSS
+     - 23.0 mV (3.29%), at ``u_engine7``
+     - 8.33 mV (1.19%), at spine cells (186.5, 42.7) um; engines 4.4 to 5.3 mV
+
+Both columns are sign-off's figures. Together with the engine's own drop in
+run R14 (0.52% on ``VDD`` and 0.65% on ``VSS``), the two levels add up to
+1.53% and 1.84%, against 3%.
+
+Rules
+^^^^^
+
+- M7 straps keep the widest width in the kit's width table (0.544 um) and
+  their pitch. Each pair holds 22 of the 169 M7 tracks in every 10.8 um, so
+  87% of M7's tracks over the engines stay free for signals.
+- M8 and M9 carry no signals. Their straps are 2.0 um wide, the widest that
+  the technology LEF allows on M8, and stand at least 1.0 um apart, the
+  spacing that the LEF and the DRC deck require for long wires of that width.
+- pdngen drops, without a message, an M9 strap that stands 1.0 or 1.2 um
+  from another strap of its rail. The four straps under a pad are therefore
+  2.4 um apart.
+- Vias keep the deck's cut spacing: ``-cut_pitch 0.078`` between M6 and M7,
+  and 0.114 between M8 and M9.
+- The M7 offset and the bump grid follow the engine's outline and the die.
+  If either changes, the M7 offset must again put a strap of each rail near
+  each engine column's middle line, the bump grid must be centred again, and
+  ``scripts/bump_sources.py`` must be run to rewrite the feed points.
+
+For IR analysis the SRAMs take 1.5 mW (256x128) and 0.4 mW (256x32). The power
+estimate before layout was about 19 mW per engine and 170 mW for the block. It
+came from a vectorless power report of the synthesized engine at the typical
+corner with an activity of 0.1 and no wires, plus the SRAM figures, and rests on
+the typical-only SRAM views, so it is an estimate, as are all power and drop
+figures here.

@@ -1067,3 +1067,140 @@ windows (3,994 s, beside the other checks)::
 
 and wrote R14's figures to ``runs/signoff.csv``. Every open item has its row
 in ``signoff/pending``, brought to R14.
+
+Why the global router went around the engines (D2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R14's routed top before its ECO uses M7 over the engines for almost nothing.
+Wire length per layer, summed over the region between the band and the first
+row gap and divided by its height, gives the tracks in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (R14, ``7_route.odb``)
+     - M3
+     - M5
+     - M7
+   * - spine, 12 um
+     - 218 of 333
+     - 152 of 250
+     - 99 of 187
+   * - over engine 0, 183 um
+     - 3
+     - 1
+     - 1.1 of 2,860
+   * - die margin west of engine 0, 1.08 um
+     - 6 of 30
+     - 5 of 22
+     - 13.9 of 16.9
+
+A global route of R14's placed and clock-treed top (``6_cts.odb``) with the
+flow's settings put no guide on M7 over any engine, among 39,272 nets, and
+sent nets such as ``net2751`` (a ``BUFx3`` in the band at (112.1, 33.2) um to
+an inverter in the spine at (186.2, 58.1) um, 99 um apart) west along the
+band, up the die's edge on M3 and back east along the first row gap, about
+500 um. The router's own grid, saved with ``saveCongestion``, shows why: in
+every gcell over an engine each layer from M2 to M7 has capacity equal to its
+usage (M7: 9 of 9), that is, blocked. A probe net from (100, 34.6) to (100,
+148.8) um, straight over engine 0, was routed 85 um east to the spine, up it
+and back. In a copy of the database with every other net removed, the same
+held with the engine's obstructions deleted and with the M7 straps deleted,
+so it is not the abstract's layers or the grid. With M8 added to the
+router's layer range (``set_routing_layers -signal M2-M8``) M7 over the
+engines reads 6 of 9 in use (the straps), and the probe routes straight up
+on M7. With M8's adjustment at 1.0 the router puts nothing on M8.
+
+The router's choice of path is the other half of it. With M7 opened over
+the engines, a new global route of R14's ``6_cts.odb`` used M7 over the
+engines for only 20 track-lengths at the foot and still sent nets along the
+die's edge, because both ends of those nets lie in the spine's foot, which
+holds 500 of its 608 tracks with them. The foot's demand has to fall too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of R14's ``6_cts.odb``, tracks in use between band and
+       first gap
+     - spine (M3, M5, M7)
+     - over engines 0 and 4 (M7)
+     - die edges
+     - wire length
+   * - flow's settings (top layer M7)
+     - 256, 164, 93
+     - 0
+     - 31
+     - 440,109 um
+   * - M8 in range, fully held back
+     - 246, 158, 95
+     - 20
+     - 25
+     - 437,806 um
+
+The route stage of R14's ``6_cts.odb`` with M8 held back (trial T1, 5
+threads) read 438,771 um of global route against R14's 453,442 um, with no
+overflow. Its detailed route stopped at once, because ``detailed_route
+-top_routing_layer`` is refused in this version (DRT-0510); the stage now sets
+the routing layers back to M2 to M7 before detailed routing.
+
+Planned spine routes (T2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan now plans the sample and configuration nets of the stations
+above the first row gap (the specification, section Spine track budget): 202
+nets with 694 ``BUFx4_ASAP7_75t_L`` repeaters in the band's top rows and the
+row gaps, under an M7 trunk 20 um from the spine on each side. Trial T2 ran
+the floorplan, grid, scan and placement stages of this state from R14's
+netlist (placement at 4 threads) and a global route with M8 held back, and
+compared it with the same global route of R14's ``6_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, between band and first gap
+     - R14's ``6_cts.odb``, flow's settings
+     - R14's ``6_cts.odb``, M8 held back
+     - T2's ``5_place.odb``, M8 held back
+   * - spine tracks in use (M3, M5, M7)
+     - 513 (256, 164, 93)
+     - 500 (246, 158, 95)
+     - 424 (214, 142, 69)
+   * - M7 over engines 0 and 4
+     - 0
+     - 20
+     - 180
+   * - tracks along the die's edges
+     - 31
+     - 25
+     - 0
+   * - nets of 50 um or more between pins, with guides over twice that
+     - 34 of 1,793
+     - 38 of 1,793
+     - 15 of 2,164
+   * - longest such net
+     - 100 um of pins, 528 um of guides
+     - 99 um, 523 um
+     - 54 um, 180 um (a net of many sinks)
+   * - overflow, run time
+     - none, 6 min 21 s
+     - none, 17 min 5 s
+     - none, 1 min 19 s
+
+The longest guides left belong to nets of many sinks, whose Steiner trees are
+longer than their bounding box. At placement T2 read setup -20.5 ps with ideal
+clocks (``m_axis_tready`` to ``u_collector.count[0]_reg``), where R14's placement
+stage read -156.1 ps at the same step.
+
+A first version of the plan also carried the stations' status nets
+(``rdo_pending``, ``rdo_valid``, ``cfg_done``, ``cfg_refused`` and
+``sts_overrun``) to the band over the trunk. The collector's arbitration
+follows them in the same cycle, and on placement parasitics, which price the
+trunk's M7 as the kit's average signal wire, the four repeaters of station 7's
+path took 380 ps and the path read -461.7 ps. Those nets are now left to the
+router, 30 nets more in the spine's foot. Two attempts before that stopped in
+the tools. ``insert_buffer`` refused to buffer the single load of a status
+register's output, the inverter after its QN (RSZ-3017), also with
+``-location`` given; we did not find why, and the status nets left the plan
+afterwards. Scan insertion cannot reconnect a register on a ``dont_touch``
+net (ODB-0372), so the route stage, not the floorplan, keeps the planned
+nets out of repair.
