@@ -419,6 +419,59 @@ collector, the AHB-Lite slave and the clock roots, in the order of the pins
 below them. The channelizer's multipliers sit in the middle of the band beside
 the clock root.
 
+Cell count
+~~~~~~~~~~
+
+The plan estimated 25,000 cells per engine and 17,000 at the top, 217,000 in
+all. Synthesis of the frozen RTL gives 27,820 per engine and 32,033 at the
+top, 254,593 in all (run R14), and after the tree, repair and hold buffers
+the routed levels of R14 hold 31,267 per engine and 38,802 at the top, taps
+and fill aside, 288,938 in all. The top's estimate missed mostly on the
+channelizer. A synthesis of the same RTL that keeps the top's main modules
+whole (32,410 cells) counts them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Flops
+     - Area (um2)
+   * - coarse FFT (``u_coarse_fft``), with its rotators
+     - 15,530
+     - 2,059
+     - 2,190
+   * - bin select (``u_bin_select``)
+     - 5,509
+     - 1,652
+     - 875
+   * - window (``u_window``)
+     - 3,831
+     - 636
+     - 545
+   * - stations, eight
+     - 3,712
+     - 1,392
+     - 561
+   * - collector
+     - 1,552
+     - 627
+     - 298
+   * - register file
+     - 1,073
+     - 105
+     - 134
+   * - the rest (AHB-Lite slave, crossings, reset, glue)
+     - 1,203
+     - 753
+     - 174
+
+The flop counts are from the flat netlist of R14, where 7,224 of the 32,033
+cells are flops. The coarse FFT's Booth rotators and its pipeline alone are
+about half of the top. A station's 464 cells are its 174 flops with an
+inverter after each, since the flops that synthesis maps to have only an
+inverted output.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
