@@ -80,17 +80,6 @@ report_to route_global.txt \
 global_connect
 check_placement -verbose
 
-# HOLD AT GLOBAL ROUTE
-# Placement parasitics price the trunk as M5 wire with no neighbours, and R14's global route
-# read hold 27 ps short. Hold that the global route's parasitics show short is repaired
-# before the wires are drawn.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-detailed_placement
-global_route -end_incremental
-global_connect
-
 # No guide may stand on the held-back layer, or detailed routing would leave the net open.
 set held_back_guides 0
 foreach net [[ord::get_db_block] getNets] {
