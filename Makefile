@@ -108,11 +108,11 @@ $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/stamps/cts FORCE
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/6_cts.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_ROUTE_TCL) > $$($(1)_DIR)/logs/route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/route.log; false)
 
-# With no fault left on the routed database the ECO writes it unchanged. The top takes its
-# guides from a new global route, so it has an ECO script of its own.
+# With no fault left on the routed database the ECO writes it unchanged. The top reroutes
+# only the nets that it touches, so it has an ECO script of its own.
 $(1)_ECO_TCL := $$(firstword $$(wildcard flow/$(2)/eco.tcl) flow/eco.tcl)
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/stamps/route FORCE
-	@$(STAMP) $$@ $$< $$($(1)_ECO_TCL)
+	@$(STAMP) $$@ $$< $$($(1)_ECO_TCL) flow/eco_common.tcl
 $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/stamps/eco $$($(1)_DIR)/7_route.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_ECO_TCL) > $$($(1)_DIR)/logs/eco.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/eco.log; false)
 

@@ -1,119 +1,58 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
-# The top's ECO differs from the engine's in how it routes. Both route every signal net
-# again. The engine's takes the guides of an incremental global route; at the top, with
-# 3,652 new hold buffers in the spine, that needed more than 60 router passes (R12). Here a
-# new global route, resistance-aware as in the route stage, gives the guides. Keeping the
-# wires of untouched nets does not serve: on R11 the router's first pass then found 900,000
-# markers (trial E3).
+# The top's ECO reroutes only the nets that it touches and keeps every other wire. A new
+# global route of every net (R13, R14) detoured other nets through the spine, and the
+# reroute undid part of the repair: hold repaired to its margin read -32.7 ps afterwards.
 
-# CORNERS
-read_db $build_dir/7_route.odb
-set corners {SS FF}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [concat [cell_libs $corner] $macro_libs [level_libs $corner]] {
-    read_liberty -corner $corner $lib
-  }
-}
-set ::clock_tree_built 1
-read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set block [ord::get_db_block]
+# The incremental global route must see the route stage's grid, which reaches one layer
+# above the detailed router's top with all of that layer's tracks held back. Otherwise it
+# takes every layer over the engines as blocked and detours the touched nets again.
+set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $global_route_top_layer 1.0
 
 # Repair may not add more hold buffers than this share of the cells. The specification's
 # limit is 10% of cell area for all hold buffers, and the route stage leaves about 5%.
 set hold_buffer_percent 6
 
 # PARASITICS
-# The kit has one set of extraction rules, which serves both corners.
-proc extract_corners {spef} {
-  global platform_dir corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
 file mkdir $build_dir/eco
 extract_corners $build_dir/eco/before.spef
 
 # FAULTS
-proc router_markers {} {
-  global report_dir
-  set handle [open $report_dir/route_drc.rpt]
-  set count [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-  return $count
-}
-
-proc violators {file args} {
-  global report_dir
-  report_check_types {*}$args -violators > $report_dir/$file
-  set handle [open $report_dir/$file]
-  set count [regexp -all {VIOLATED} [read $handle]]
-  close $handle
-  return $count
-}
-
-proc faults {} {
-  global setup_margin
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  return [dict create \
-    setup_ps [format %.1f $setup] \
-    hold_ps [format %.1f $hold] \
-    setup_fault [expr {$setup < $setup_margin}] \
-    hold_fault [expr {$hold < 0}] \
-    electrical [violators eco_electrical.txt -max_slew -max_capacitance -max_fanout] \
-    antenna [check_antennas] \
-    router_markers [router_markers]]
-}
-
-proc write_faults {label found mode} {
-  global report_dir
-  set handle [open $report_dir/eco.txt $mode]
-  puts $handle $label
-  dict for {key value} $found {
-    puts $handle [format "  %-16s %s" $key $value]
-  }
-  close $handle
-}
-
-set found [faults]
-write_faults before $found w
-report_to eco_before.txt \
-  {report_tns -max -digits 1} \
-  {report_checks -path_delay max -scenes SS -digits 1 -fields {slew cap fanout}} \
-  {report_checks -path_delay min -scenes {SS FF} -group_path_count 5 -digits 1} \
-  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-set to_fix 0
-foreach key {setup_fault hold_fault electrical antenna router_markers} {
-  if {[dict get $found $key] > 0} {
-    set to_fix 1
-  }
-}
-
-# An ECO with nothing to fix writes the routed database unchanged.
-if {!$to_fix} {
-  set handle [open $report_dir/eco.txt a]
-  puts $handle "nothing to fix, database unchanged"
-  close $handle
-  file copy -force $report_dir/hold_buffers_route.txt $report_dir/hold_buffers_eco.txt
-  save_stage 8_eco
+# The route stage buffers every output port, so that check is the engine's alone.
+set found [dict remove [faults] port_buffers]
+write_report before $found w
+report_eco_timing eco_before.txt {report_tns -max -digits 1}
+if {![any_fault $found {setup_fault hold_fault electrical antenna router_markers}]} {
+  keep_routed_database
   exit
 }
 
 # EDITS
 # Repair works on the extracted parasitics; a net that it changes is estimated from placement
 # until it is routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
 }
+
+set before [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
 if {[dict get $found electrical] > 0} {
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
@@ -121,10 +60,7 @@ if {[dict get $found electrical] > 0} {
 if {[dict get $found setup_fault]} {
   repair_timing -setup -setup_margin $setup_margin
 }
-set hold_start [dict create]
-foreach inst [$block getInsts] {
-  dict set hold_start [$inst getName] 1
-}
+set hold_start [instance_names]
 # Repair stops with RSZ-0060 once it has used its share; the endpoints it leaves short stay
 # in the report after the ECO.
 if {[dict get $found hold_fault]} {
@@ -132,90 +68,115 @@ if {[dict get $found hold_fault]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
-    set handle [open $report_dir/eco.txt a]
-    puts $handle "hold repair stopped at its buffer share of $hold_buffer_percent%"
-    close $handle
+    add_report_line "hold repair stopped at its buffer share of $hold_buffer_percent%"
+  } else {
+    mend_hold BUFx2_ASAP7_75t_R 20.0 4
   }
 }
 
-# Unchanged cells are locked, so that legalization moves only new and resized ones.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# PLACEMENT
+# A cell that legalization moves far takes its nets along and drags the reroute into
+# crowded rows. The bound is widened only when the placer cannot keep it. It is not a hard
+# limit (on R14's engine one cell moved 13.8 um under a bound of 5 um), so the largest move
+# is measured and reported.
+set repaired [cell_states]
+foreach limit {5 10 none} {
+  set options [expr {$limit eq "none" ? {} : [list -max_displacement $limit]}]
+  if {![catch {legalize_changed $before {*}$options} changed]} {
+    break
+  }
+  if {$limit eq "none"} {
+    error $changed
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    if {[$inst getLocation] ne [lindex [dict get $before $name] 1]} {
-      lappend changed $inst
-    }
-  }
+set displacement 0
+foreach inst $changed {
+  lassign [lindex [dict get $repaired [$inst getName]] 1] x0 y0
+  lassign [$inst getLocation] x y
+  set displacement [expr {max($displacement, abs($x - $x0) + abs($y - $y0))}]
 }
-check_placement -verbose
 
 # ROUTING
+# A net loses its wires when its pins changed or one of its cells moved or took another
+# footprint. A swap between threshold voltages keeps the pins' shapes, so those nets keep
+# their wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+
 set touched [dict create]
-foreach inst [lsort -unique $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+set rerouted_cells {}
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {[$inst getLocation] eq $location && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+      continue
+    }
   }
-  set wire [$net getWire]
+  lappend rerouted_cells $inst
+}
+set touched [dict merge $touched [signal_nets_of $rerouted_cells]]
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 report_to eco_global.txt \
-  [list global_route -congestion_iterations 100 -resistance_aware -verbose \
+  [list global_route -end_incremental -congestion_iterations 100 -resistance_aware -verbose \
     -congestion_report_file $report_dir/eco_congestion.rpt]
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# The router can stop with DRT-1231 on a pin that lost its access point next to a new or
+# moved cell, on a net that was not touched. That net loses its wires too, and the router
+# runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -file $report_dir/eco_detailed.txt [list detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set handle [open $report_dir/eco_detailed.txt]
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $handle]]
+  close $handle
+  set stranded {}
+  foreach word [regsub -all {[^A-Za-z0-9_./\[\]$]+} [join $lines " "] " "] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] 1
+      lappend stranded [$net getName]
+    }
+  }
+  if {$attempt == 3 || [llength $stranded] == 0} {
+    error $message
+  }
+  add_report_line "detailed route stopped with DRT-1231, wires removed from: [lsort -unique $stranded]"
+}
 global_connect
-
-set hold_buffers {}
-foreach inst [$block getInsts] {
-  if {![dict exists $hold_start [$inst getName]]} {
-    lappend hold_buffers [$inst getName]
-  }
-}
-set handle [open $report_dir/hold_buffers_route.txt]
-set names [concat [split [string trim [read $handle]] "\n"] $hold_buffers]
-close $handle
-set handle [open $report_dir/hold_buffers_eco.txt w]
-foreach name $names {
-  if {$name ne "" && [$block findInst $name] ne "NULL"} {
-    puts $handle $name
-  }
-}
-close $handle
-
-# The database is written before extraction, which drops the router's patches.
+set hold_buffers [write_hold_buffers $hold_start]
 save_stage 8_eco
 
 # REPORTS
 extract_corners $build_dir/eco/after.spef
-set handle [open $report_dir/eco.txt a]
-puts $handle "edits"
-puts $handle [format "  %-16s %d" changed_cells [llength [lsort -unique $changed]]]
-puts $handle [format "  %-16s %d" touched_nets [dict size $touched]]
-puts $handle [format "  %-16s %d" hold_buffers [llength $hold_buffers]]
-close $handle
-write_faults after [faults] a
-report_to eco_after.txt \
-  {report_tns -max -digits 1} \
-  {report_checks -path_delay max -scenes SS -digits 1 -fields {slew cap fanout}} \
-  {report_checks -path_delay min -scenes {SS FF} -group_path_count 5 -digits 1} \
-  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+add_report_line edits
+add_report_line [format "  %-16s %d" changed_cells [llength $changed]]
+add_report_line [format "  %-16s %d" touched_nets [dict size $touched]]
+add_report_line [format "  %-16s %d" hold_buffers [llength $hold_buffers]]
+add_report_line [format "  %-16s %.2f" max_move_um [microns $displacement]]
+write_report after [dict remove [faults] port_buffers] a
+report_eco_timing eco_after.txt {report_tns -max -digits 1}

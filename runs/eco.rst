@@ -1,0 +1,80 @@
+ECO stage: wires kept, library shared (E6)
+==========================================
+
+The top's ECO repaired on extracted parasitics and then routed every net
+again (R13, R14), which detoured other nets and undid part of the repair.
+The new stage keeps the wires of every net that it does not touch. Both
+levels' ECO scripts now share ``flow/eco_common.tcl`` (corners, extraction,
+fault checks, reports, the "nothing to fix" branch, legalization of changed
+cells, the hold fix-up loop and the hold-buffer list).
+
+Extraction rewrites the routed wires
+------------------------------------
+
+On R14's routed engine, ``extract_parasitics`` left 233,450 wire elements of
+the 1,281,124 that the nets had (2,911,535 against 1,340,479 length units
+over 31,619 nets). The DEF of the same nets differs in 737,846 lines: the
+vias and patches are gone. Copying each signal wire aside before extraction
+and back afterwards gives a byte-identical DEF and SPEF, so the shared
+procedure does that. The rewritten wires are the likely cause of trial E3's
+868,725 router markers and of the engine's 516,365 in R1, since both kept
+wires that the ECO's own extraction had rewritten.
+
+The incremental top ECO
+-----------------------
+
+- Repair as before on the extracted parasitics; hold repair may use 6% of
+  the cells and stops with RSZ-0060 beyond that.
+- Unchanged cells are locked and the changed ones legalized within 5 um,
+  then 10 um, then the placer's default. The bound is not a hard limit, so
+  the largest move is measured and reported (``max_move_um``).
+- Only nets whose pins changed, or whose cells moved or took another
+  footprint, lose their wires; a swap between threshold voltages keeps them.
+  The incremental global route uses the route stage's layers (M8 held back)
+  and detailed routing M2 to M7. On DRT-1231 the named nets lose their wires
+  too and the router runs again, three attempts at most.
+
+Trial E6 ran it on a copy of R14's routed top at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R14's ECO (14 threads)
+     - E6 (4 threads)
+   * - before: setup, hold, slew/load/fanout misses
+     - -583.5 ps, -6.2 ps, 147
+     - the same
+   * - legalized cells, largest move
+     - 422, 26.2 um
+     - 422, 11.6 um (the 5 um bound failed on 5 cells)
+   * - global route
+     - every net, 21 min
+     - 660 nets, seconds, no overflow
+   * - router markers by pass
+     - 13,554, 2,931, 2,401, ... 44 after 6 passes, 1 left
+     - 10,331, 3,264, 2,486, 2,119, 1,968, 1,833, 1,748, 1,669, 1,623
+   * - whole stage
+     - 97 min
+     - stopped in pass 9 after 2 h 14 min
+
+E6 did not converge. Most of the markers left were M3 shorts (383) and
+end-of-line spacing on M3 to M5, in the spine. A likely cause, not confirmed,
+is that the incremental global route counts on room in R14's crowded spine
+that the kept wires already hold.
+
+Checks
+------
+
+- "Nothing to fix": the top's script on R14's engine ``8_eco.odb`` given as
+  its routed input, with a setup margin of 5 ps in a scratch wrapper (at the
+  flow's 10 ps, R14's engine with 8.5 ps counts as a fault), reported
+  "nothing to fix, database unchanged" after 153 s, and the DEF of the
+  database it wrote equals its input's byte for byte. The previous script on
+  the same input wrote a DEF that differed in 563,358 lines, because it saved
+  the wires that extraction had rewritten.
+- Engine ECO unchanged: the old and the new ``flow/eco.tcl`` on R14's
+  routed engine, each stopped where detailed routing starts, gave identical
+  reports, DEF and global-route guides, and the cells and connections equal
+  those of R14's signed-off ``8_eco.odb``. The engine's detailed route was
+  not run again.
