@@ -489,6 +489,83 @@ views.
      -
      -
      - Where the top's setup misses come from
+   * - X1
+     - ``bagworm_spec``
+     - R14's ``7_route.odb`` on placement and global-route estimates against
+       extraction, per layer and per net (scratch)
+     - +11.3 (placement), -196.2 (global route), -583.5 (extraction)
+     -
+     -
+     -
+     -
+     -
+     - Parasitic estimates against extraction on the routed top (R14)
+   * - D2
+     - ``bagworm_spec``
+     - the global router's capacity over the engines; probe nets on R14's
+       ``6_cts.odb`` (scratch)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Why the global router went around the engines (D2)
+   * - T1
+     - ``bagworm_spec``
+     - route stage on R14's ``6_cts.odb`` with M8 held back (5 threads),
+       stopped at detailed routing by DRT-0510
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Why the global router went around the engines (D2)
+   * - T2
+     - ``bagworm_spec``
+     - floorplan with planned spine routes, placement (4 threads) and global
+       route with M8 held back (scratch)
+     - -20.5 (placement, ideal clocks)
+     -
+     -
+     - 0
+     -
+     -
+     - Planned spine routes (T2)
+   * - C10 to C12
+     - ``bagworm_spec``
+     - clock-tree stage on R14's ``5_place.odb`` (2 threads): trunk steps,
+       scan delay cells (scratch)
+     - -3.5 (C12)
+     -
+     - +8.8 (C12, R14's scan endpoints)
+     -
+     -
+     -
+     - Hold, the stream's ready input and clock skew after R14
+   * - W1 to W5
+     - ``bagworm_spec``
+     - the top's grid rebuilt on R14's ``9_final.odb``, sign-off's IR check
+       (``--only ir``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top supply grid for the IR-drop share (IR 1.01% and 1.19%)
+   * - E6
+     - ``bagworm_spec``
+     - incremental ECO on R14's ``7_route.odb`` (4 threads), stopped after
+       2 h 14 min with 1,623 router markers
+     - -583.5 (before)
+     -
+     - -6.2 (before)
+     -
+     -
+     -
+     - ECO stage: wires kept, library shared (E6)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
