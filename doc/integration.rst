@@ -29,7 +29,8 @@ the views stage writes the LEF and the Liberty views one corner a session.
        layout in the kit and stay as empty cells of their names
    * - ``bagworm_spec/final/bagworm_spec.lef``
      - abstract of the top: outline, 207 signal pins on M5, ``VDD``
-       and ``VSS`` on 15 M9 straps each, obstructions of the layers it uses
+       and ``VSS`` on the M9 straps under the bumps (29 and 31 shapes in
+       R15), obstructions of the layers it uses
    * - ``bagworm_spec/final/bagworm_spec_{SS,TT,FF}.lib``
      - timing views at the three corners, each written in a session of its
        own from the extracted top with the engines' views, from constraints
@@ -49,6 +50,13 @@ the views stage writes the LEF and the Liberty views one corner a session.
    * - ``bagworm_spec/final/bagworm_spec.sdc``
      - the ``func`` constraints as the final stage read them; the
        constraints of each mode are in ``constraints/``
+
+``make handoff RUN=R<n>`` collects these views of both levels into
+``build/handoff`` with the ``shift`` constraints written from each final
+database, the engine budgets of every slot with their flat extracted values,
+the boundary and flat timing tables, and a manifest that gives each file's
+size, SHA-256 and the commit it was built from. It stops on a missing or
+empty view.
 
 Flat timing of the whole block takes the top's netlist and SPEF with the
 engine's netlist and SPEF for every instance, as ``checks/flat_timing``

@@ -78,3 +78,16 @@ Checks
   reports, DEF and global-route guides, and the cells and connections equal
   those of R14's signed-off ``8_eco.odb``. The engine's detailed route was
   not run again.
+
+Trial on R15 (E7)
+-----------------
+
+The same stage ran on a copy of R15's routed top at 4 threads, beside R15's
+sign-off. Before its repair it read setup -99.4 ps and hold -13.8 ps, the
+sign-off's figures, with 55 slew misses and the one router marker. Repair
+found 98 setup endpoints and could not mend them, since their worst nets are
+the planned spine segments that repair must leave alone; it resized 85
+cells, added 74 buffers on 81 nets for slew and 108 hold buffers on 96
+endpoints. Legalization kept every move within 6.9 um. The trial was stopped
+during the detailed router's pin access, when sign-off and the own checks
+needed the machine's memory, so it gives no figure after routing.
