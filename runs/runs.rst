@@ -478,6 +478,17 @@ views.
      - 0 (390 windows)
      - 5,963
      - Both levels on a new machine (R14)
+   * - S2
+     - ``bagworm_spec``
+     - R15: ``make top-route``, then ``make top-final top_FINAL_SOURCE=7_route``
+       at the pinned 12 threads, sign-off with ``--record``; engine of R14
+     - -99.4
+     - -2,467
+     - -13.8
+     - 0
+     - 0 (390 windows)
+     - 6,089
+     - The top with planned spine routes (R15)
    * - D1
      - ``bagworm_spec``
      - routed and guide length of the nets on R14's failing paths before the
