@@ -112,7 +112,7 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/6_cts.odb
 # only the nets that it touches, so it has an ECO script of its own.
 $(1)_ECO_TCL := $$(firstword $$(wildcard flow/$(2)/eco.tcl) flow/eco.tcl)
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/stamps/route FORCE
-	@$(STAMP) $$@ $$< $$($(1)_ECO_TCL) flow/eco_common.tcl
+	@$(STAMP) $$@ $$< $$($(1)_ECO_TCL) flow/eco_common.tcl $$(if $$(wildcard flow/$(2)/eco.tcl),scripts/route_detours.py)
 $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/stamps/eco $$($(1)_DIR)/7_route.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_ECO_TCL) > $$($(1)_DIR)/logs/eco.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/eco.log; false)
 
@@ -268,11 +268,17 @@ OWN_CHECKS_ENV := BUILD=$(BUILD) THREADS=$(FLAT_SESSIONS) \
   ENGINE_RUN=$(SIGNOFF_OUT)/engine_full TOP_RUN=$(SIGNOFF_OUT)/top_full
 
 .PHONY: own-checks own-checks-selftest
+# OWN_CHECKS picks the layout checks, and OWN_SIMULATIONS=0 leaves out the four-state and
+# scan shift simulations, so that make signoff can run the IR check once both sign-off runs
+# exist and the rest beside the top's sign-off.
+OWN_CHECKS ?= flat_timing clock_skew clock_slew latency_budget utilization cell_mix ir_drop
+OWN_SIMULATIONS ?= 1
 own-checks: build/platform/unpacked
 	@status=0; \
-	for check in flat_timing clock_skew clock_slew latency_budget utilization cell_mix ir_drop; do \
+	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(OWN_CHECKS_ENV) checks/$$check/run.sh || status=1; \
 	done; \
+	test "$(OWN_SIMULATIONS)" = 1 || exit $$status; \
 	echo "== fourstate"; \
 	ENGINE_NETLIST=$(ENGINE_FINAL)/$(ENGINE).v checks/fourstate/run.sh $(ENGINE) netlist || status=1; \
 	TOP_NETLIST=$(TOP_FINAL)/$(TOP).v ENGINE_NETLIST=$(ENGINE_FINAL)/$(ENGINE).v \
@@ -292,13 +298,41 @@ own-checks-selftest: build/platform/unpacked
 # SIGN-OFF
 # Both levels from the checkout to GDS, the whole sign-off of each, then the project's own
 # checks on the final outputs. Every part runs, and the target fails if any of them failed.
-.PHONY: signoff
-signoff: engine-abstract top-final
-	@status=0; \
-	$(SIGNOFF) signoff/$(ENGINE).toml --out $(SIGNOFF_OUT)/engine_full || status=1; \
-	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/top_full || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) sample-latency || status=1; \
+# Under make -j3 the engine's sign-off runs beside the top's flow, and the own checks that
+# read no sign-off run beside the top's sign-off; the IR check, which reads both sign-off
+# runs, comes last. Each part leaves its exit status in $(SIGNOFF_OUT)/status.
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
+OWN_LAYOUT_CHECKS := $(filter-out ir_drop,$(OWN_CHECKS))
+.PHONY: signoff signoff-engine signoff-top signoff-own
+# The engine's sign-off may take fewer jobs, since it runs beside the top's flow.
+# SIGNOFF_FLAGS=--record writes the figures of a run of record to runs/signoff.csv.
+ENGINE_SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+signoff-engine: engine-abstract
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/engine
+	signoff run -j $(ENGINE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$(ENGINE).toml --out $(SIGNOFF_OUT)/engine_full; echo $$? > $(SIGNOFF_STATUS)/engine
+
+signoff-top: top-final
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/top
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/top_full; echo $$? > $(SIGNOFF_STATUS)/top
+
+signoff-own: engine-abstract top-final
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/own $(SIGNOFF_STATUS)/latency
+	$(MAKE) own-checks OWN_CHECKS="$(OWN_LAYOUT_CHECKS)"; echo $$? > $(SIGNOFF_STATUS)/own
+	$(MAKE) sample-latency; echo $$? > $(SIGNOFF_STATUS)/latency
+
+signoff: signoff-engine signoff-top signoff-own
+	@rm -f $(SIGNOFF_STATUS)/ir; \
+	$(MAKE) own-checks OWN_CHECKS=ir_drop OWN_SIMULATIONS=0; echo $$? > $(SIGNOFF_STATUS)/ir; \
+	status=0; \
+	for part in engine top own latency ir; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  echo "$$part: $$code"; \
+	  test "$$code" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # LAYOUT PICTURES
