@@ -91,3 +91,59 @@ cells, added 74 buffers on 81 nets for slew and 108 hold buffers on 96
 endpoints. Legalization kept every move within 6.9 um. The trial was stopped
 during the detailed router's pin access, when sign-off and the own checks
 needed the machine's memory, so it gives no figure after routing.
+
+Targeted ECO at the causes of R15's misses (E8)
+-----------------------------------------------
+
+Probe P1 (``runs/top_route.rst``) found the causes of R15's setup misses:
+hold buffers on nets that a scan input shares with a configuration path, a
+clock gate (``_50377_``, ``ICGx1``) that clocks the router's configuration
+registers about 90 ps after the stations, and the collector's entry select,
+priced on placement parasitics. The top's ECO now works at those causes
+before its repair:
+
+- **Hold buffers on setup paths.** Every ``hold*`` buffer on a path that
+  misses setup at SS by less than the repair margin is taken out, its loads
+  moved to its input net one pin at a time. The hold repair that follows
+  delays only the loads that need it. ``remove_buffers`` was tried first and
+  stopped the incremental global route with GRT-0703, since it merges nets
+  in a way that the router cannot follow.
+- **Clock gates.** A clock gate whose output net breaks the 320 ps slew limit
+  is sized up a step at a time until the net's worst slew is under 240 ps.
+- **Markers.** A net that the route stage's router left a marker on loses its
+  wires and is routed again.
+- **Detours** are listed (``scripts/route_detours.py``: nets of 50 um or more
+  whose wire is over twice their pins' half-perimeter) and kept out of
+  repair.
+- The incremental global route allows 30 rounds of overflow removal and
+  leaves what remains to the detailed router, reporting it.
+- On DRT-1231, the retry now finds the named pins: their names keep the
+  backslashes that escape their brackets, as the database stores them. Before
+  the fix the retry found no net and stopped the stage.
+
+Trials, each on a copy of R15's routed top at 6 threads, beside the release
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it did
+     - Outcome
+   * - E8a
+     - as above, and also took the wires off the 19 detoured nets of R15
+       (four planned segments among them) to route them again
+     - 51 hold buffers removed, ``_50377_`` to ``ICGx2`` (its net's worst
+       slew 357 to 192 ps); repair_design 73 buffers on 67 nets, setup repair
+       20 cells (WNS +1.7 ps on the flow's extraction), hold repair 288
+       buffers, largest move 6.9 um; the incremental global route of 655
+       nets stopped after 100 rounds with GRT-0232 (35 min). The detoured
+       nets went back into the spine's foot, where the kept wires leave no
+       room, so the ECO no longer reroutes them.
+   * - E8b
+     - without the detour reroute, 30 rounds with overflow allowed
+     - global route of 650 nets with 14 overflows left on M6; the detailed
+       router stopped in its first pass with DRT-1231 on two scan-enable
+       pins (``u_register_file.overrun[0]_reg/SE``,
+       ``u_collector.entries[2][42]_reg/SE``), and the retry found no net
+       (the backslash fault above)

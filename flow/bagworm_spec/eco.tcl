@@ -53,6 +53,141 @@ proc net_pins {} {
 set before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
+
+# HOLD BUFFERS ON SETUP PATHS
+# Hold repair before the route buffered some scan paths on the net that they share with a
+# functional path: in R15 three or four hold buffers, about 90 ps at SS, stood between each
+# configuration register of the router and its spine repeaters, for a scan input that had
+# 30 ps of hold slack. Those buffers come out, and the hold repair below delays only the
+# loads that need it.
+set misplaced_holds [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $setup_margin -scenes SS] {
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold[0-9]+)/Y$} $name -> inst]} {
+      dict set misplaced_holds $inst 1
+    }
+  }
+}
+# The buffers are taken out by hand: remove_buffers merges nets in a way that the incremental
+# global route cannot follow (GRT-0703), while pins moved one at a time mark their nets for it.
+proc remove_hold_buffer {inst} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0
+      || [$input_net isDoNotTouch] || [$output_net isDoNotTouch]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return 1
+}
+set removed_holds 0
+foreach name [dict keys $misplaced_holds] {
+  incr removed_holds [remove_hold_buffer [$block findInst $name]]
+}
+add_report_line [format "  %-16s %d of %d" removed_hold_buffers $removed_holds [dict size $misplaced_holds]]
+
+# CLOCK GATES
+# A clock gate whose output breaks the slew limit is sized up until it meets it with a
+# quarter to spare. In R15 an ICGx1 drove a 21 fF clock net at 357 ps, so its registers
+# were clocked about 90 ps after the spine stations that they feed.
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+proc max_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set slew_limit [expr {0.75 * 320.0}]
+set resized_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set index [lsearch $gate_sizes $master]
+  if {$index < 0} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/GCLK]
+  set net [get_nets -of_objects $pin]
+  set worst [max_slew $pin]
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [max_slew $load])}]
+  }
+  if {$worst <= 320.0} {
+    continue
+  }
+  while {$index < [llength $gate_sizes] - 1 && $worst > $slew_limit} {
+    incr index
+    replace_cell [$inst getName] [lindex $gate_sizes $index]
+    set worst [max_slew $pin]
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set worst [expr {max($worst, [max_slew $load])}]
+    }
+  }
+  lappend resized_gates "[$inst getName] $master [lindex $gate_sizes $index] [format %.0f $worst]"
+}
+add_report_line [format "  %-16s %s" resized_gates $resized_gates]
+
+# DETOURS
+# The nets of 50 um or more whose wire runs over twice their pins' distance are listed. The
+# ECO does not route them again: in trial E8a the 19 such nets of R15 (four planned spine
+# segments among them, up to 419 um of wire for 128 um of pins) went back into the spine's
+# foot, and the incremental global route stopped after 100 rounds with GRT-0232, since the
+# wires that it keeps leave no room there. Repair leaves them alone, since their parasitics
+# are those of the detour.
+set detour_file $build_dir/eco/detours.txt
+exec openroad -no_init -no_splash -python -exit [file dirname $::env(FLOW_DIR)]/scripts/route_detours.py \
+  $build_dir/7_route.odb $detour_file 50 2
+set handle [open $detour_file]
+set detours [dict create]
+foreach {name length span} [read $handle] {
+  dict set detours $name "$length/$span um"
+}
+close $handle
+add_report_line [format "  %-16s %d %s" detoured_nets [dict size $detours] $detours]
+
+# MARKERS
+# A net that the router left a marker on loses its wires, and a pin taken off and put back
+# makes the incremental global route route it anew.
+set reroute [dict create]
+set handle [open $report_dir/route_drc.rpt]
+foreach {-> name} [regexp -all -inline {net:([^ \n]+)} [read $handle]] {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set reroute $name marker
+  }
+}
+close $handle
+dict for {name why} $reroute {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  set iterm [lindex [$net getITerms] 0]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+add_report_line [format "  %-16s %s" rerouted_nets [dict keys $reroute]]
+set held_for_reroute {}
+foreach name [dict keys [dict merge $detours $reroute]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_for_reroute $net
+  }
+}
 if {[dict get $found electrical] > 0} {
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
@@ -72,6 +207,10 @@ if {[dict get $found hold_fault]} {
   } else {
     mend_hold BUFx2_ASAP7_75t_R 20.0 4
   }
+}
+
+foreach net $held_for_reroute {
+  $net setDoNotTouch 0
 }
 
 # PLACEMENT
@@ -121,15 +260,18 @@ foreach inst $changed {
   }
   lappend rerouted_cells $inst
 }
-set touched [dict merge $touched [signal_nets_of $rerouted_cells]]
+set touched [dict merge $touched [signal_nets_of $rerouted_cells] $reroute]
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+# With the kept wires fixed, rounds of overflow removal can only move the touched nets, so
+# 30 rounds are allowed, and overflow that remains is left to the detailed router and
+# reported rather than stopping the stage.
 report_to eco_global.txt \
-  [list global_route -end_incremental -congestion_iterations 100 -resistance_aware -verbose \
+  [list global_route -end_incremental -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $report_dir/eco_congestion.rpt]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -148,7 +290,8 @@ for {set attempt 1} {1} {incr attempt} {
   set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $handle]]
   close $handle
   set stranded {}
-  foreach word [regsub -all {[^A-Za-z0-9_./\[\]$]+} [join $lines " "] " "] {
+  # Names keep the backslashes that escape their brackets, as the database stores them.
+  foreach word [split [regsub -all {[^A-Za-z0-9_./\[\]$\\]+} [join $lines " "] " "] " "] {
     set net [$block findNet $word]
     if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
       set inst [$block findInst $inst_name]
