@@ -147,3 +147,18 @@ run:
        pins (``u_register_file.overrun[0]_reg/SE``,
        ``u_collector.entries[2][42]_reg/SE``), and the retry found no net
        (the backslash fault above)
+   * - E8c
+     - as E8b, with the retry fixed
+     - the same repair and global route; the first detailed route stopped
+       with DRT-1231 on the same two pins, the retry took the wires off their
+       two scan-enable nets (``net3949``, ``net4139``) and ran again. Its
+       first pass ended with 2,701 markers after 53 minutes, most of them
+       shorts on M6 (479) and M7 (322), where the resistance-aware global
+       route had put the touched nets; the second pass was at 1,969 when the
+       trial was stopped, 1 h 49 min in, because it held 20 GB beside the
+       release run's detailed route with 6 GB of the machine's memory left.
+
+E8c gives no routed figure. Its first passes compare with E6's (10,331 and
+3,264 markers), so fewer touched nets in the spine helped, but it is not
+known whether it converges or what timing it ends with. The release run
+therefore streamed the routed database without the ECO stage, as R15 did.

@@ -577,6 +577,31 @@ views.
      -
      -
      - ECO stage: wires kept, library shared (E6)
+   * - P1
+     - ``bagworm_spec``
+     - reading of R15's failing endpoints on its final database and SPEF
+       (OpenROAD, SS and FF)
+     - -99.4
+     -
+     - -13.8
+     -
+     -
+     -
+     - The paths behind R15's setup misses (probe P1)
+   * - E8a to E8c
+     - ``bagworm_spec``
+     - targeted ECO on R15's ``7_route.odb`` (6 threads): E8a stopped in the
+       incremental global route (GRT-0232, detoured nets rerouted), E8b in
+       detailed routing (DRT-1231, retry found no net); E8c stopped in the
+       second pass of detailed routing (1,969 markers) to leave memory to the
+       release run
+     - +1.7 (after repair, flow's extraction)
+     -
+     -
+     - 14 (M6, E8b, E8c)
+     -
+     -
+     - Targeted ECO at the causes of R15's misses (E8)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
