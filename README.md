@@ -170,12 +170,19 @@ from an empty build folder.
 
 `make signoff` builds both levels from the checkout to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, route, ECO, final and
-views), runs the whole sign-off of each level and then the project's own
-checks (`make own-checks sample-latency`). From an empty build folder it took
-3 hours 20 minutes on 8 threads (run R13), and it fails where any part
-fails. The flow's stages run on the thread count that each level's settings
-pin (engine 8, top 12), whatever `THREADS` make is given, because routing and
-repair depend on it. `make handoff RUN=R<n>` then collects both levels'
+views), runs the whole sign-off of each level and the project's own checks
+(`make own-checks sample-latency`), and fails where any part fails. Under
+`make -j3` the engine's sign-off runs beside the top's flow and the own
+checks beside the top's sign-off; the release ran
+`make -j3 signoff THREADS=12 ENGINE_SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record`.
+`THREADS` sets the sign-off's jobs; the flow's stages run on the thread count
+that each level's settings pin (engine 8, top 12), whatever make is given,
+because routing and repair depend on it. At those counts the engine repeats
+byte for byte from an empty build (its routed and final databases and views
+equalled the previous build's in the release run); the top does not quite:
+from identical inputs its detailed placement mirrored 12,301 cells in the
+release run against 12,303 in R15, so the top's later stages differ a
+little from run to run. `make handoff RUN=R<n>` then collects both levels'
 views, the engine budgets and the timing tables with a manifest (about 30
 minutes, most of it flat timing). Stages also run one at a time with `make engine-synth`,
 `engine-floorplan`, `engine-pdn`, `engine-scan`, `engine-place`,
