@@ -313,7 +313,10 @@ signoff-engine: engine-abstract
 	rm -f $(SIGNOFF_STATUS)/engine
 	signoff run -j $(ENGINE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$(ENGINE).toml --out $(SIGNOFF_OUT)/engine_full; echo $$? > $(SIGNOFF_STATUS)/engine
 
-signoff-top: top-final
+# The top's check of its levels reads the engine's finished run, so the top's sign-off starts
+# after the engine's (in run R16 they overlapped, and the top's levels check found the
+# engine's run folder being rewritten).
+signoff-top: top-final signoff-engine
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/top
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/top_full; echo $$? > $(SIGNOFF_STATUS)/top
