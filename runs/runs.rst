@@ -602,6 +602,18 @@ views.
      -
      -
      - Targeted ECO at the causes of R15's misses (E8)
+   * - R16
+     - both
+     - release 1.0: ``make signoff`` from a clean clone with an empty build
+       folder (engine 8, top 12 threads), top streamed without its ECO;
+       ``make handoff RUN=R16``; *sign-off*
+     - -88.3 (top); +3.1 (engine)
+     - -4,048.9 (top)
+     - -11.1 at SS, -6.9 at FF (top); +8.2 (engine)
+     - 0
+     - 0
+     - 6,088.9 (top); 4,399.9 (engine)
+     - Release 1.0 (run R16)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

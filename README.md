@@ -12,27 +12,29 @@ tables. The block is built in ASAP7 from SystemVerilog with our own Yosys and
 OpenROAD flow. Routed, it has about 290,000 cells (eight engines of
 31,267 and a top of 40,242, taps and fill aside) and 40 SRAMs, five per engine.
 
-![Top level, final GDS of run R15 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
+![Top level, final GDS of release 1.0, run R16 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
 
-The design is **not signed off**. Run R15 rebuilt the top from the frozen RTL
-with the spine's long nets planned at the floorplan, a global route that can
-use M7 over the engines, a new power grid and the top's thread count pinned
-at 12 (`make top-route`, then `make top-final top_FINAL_SOURCE=7_route`),
-and judged it with the whole of `signoff --record`. The engine is that of
-R14, built at 8 threads, the count its settings now pin.
+The design is **not signed off**. Release 1.0 (commit 274bec6, run R16) was
+built by `make signoff` from a clean clone with an empty build folder, at the
+thread counts that each level pins (engine 8, top 12), and handed off by
+`make handoff RUN=R16`; `runs/release.rst` records the run.
 
-- The engine passes: `SIGNOFF PASS zoom_engine` (R14).
-- The top ends `SIGNOFF OPEN` on R15. Setup misses by 99.4 ps at SS on 94
-  endpoints (R14: 520.2 ps on 115) and passes at TT and FF; hold misses by
-  13.8 ps at FF on 25 endpoints (R14: 32.7 ps on 134) and passes at TT; 55
-  pins break the slew limit, most at the planned repeaters whose band segment
-  the router still sent along the die's edge; the router left one short at
-  engine 3's spine edge. The top's IR drop now passes its 2% share (1.02%).
-  `SIGNOFF OPEN bagworm_spec`: 26 items pass, among them DRC, LVS,
-  equivalence, IR, port skew, the benches and gate-level simulation; routing,
-  slack and electrical are open.
-- R15 has no ECO stage: the incremental ECO of this state did not converge
-  on R14's top in its trial (E6).
+- The engine passes: `SIGNOFF PASS zoom_engine` (R16, setup +3.1 ps at SS,
+  hold +8.2 ps at FF). It rebuilt byte for byte from an empty build.
+- The top ends open. Setup misses by 88.3 ps at SS on 141 endpoints (the
+  collector's entry select and configuration writes to stations 3 and 7) and
+  passes at TT and FF; hold misses by 11.1 ps at SS on 7 endpoints and by
+  6.9 ps at FF on 10 and passes at TT; 69 pins break the slew limit, 30 of
+  them at planned spine repeaters whose segments the router sent along the
+  die's edges. The router left no marker; DRC, LVS, equivalence, IR, port
+  skew, the benches and gate-level simulation pass. The whole run read
+  `SIGNOFF FAIL bagworm_spec` with routing and levels failed as well; both
+  were faults of the run (a stale pending row, and the top's sign-off
+  started while the engine's was rewriting its folder), and both pass when
+  judged again on the same outputs.
+- The top was released from its routed database without the ECO stage: the
+  ECO that works at the causes of the misses (trial E8) has not yet been
+  seen to route to the end.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -40,7 +42,7 @@ cause as far as we found it.
 ## RTL freeze and outline
 
 The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Runs
-R13 to R15 were built from it. Later changes to the design go through the
+R13 to R16 were built from it. Later changes to the design go through the
 ECO flow.
 
 The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
@@ -55,33 +57,34 @@ Figures name the run that gave them and the commit whose flow made it;
 `runs/runs.rst` lists the runs and their records. Figures on SRAM paths rest
 on the kit's typical-only SRAM views and are estimates, as are the power and
 IR figures, which rest on the SRAMs' stated power. Flat figures come from the
-project's own scripts (`make own-checks`) on R15's top with R14's engine.
+project's own scripts (`make own-checks`, run by `make signoff`) on R16's
+final outputs of both levels.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R14, 5f6c330 |
-| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R14, 5f6c330 |
-| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -99.4 ps at SS (TT +108.1, FF +160.7), hold -13.8 ps at FF (TT +2.3) (sign-off) | R15, 257f1b9 |
-| Flat timing across both levels, SS and FF, `func` and `shift` | slack >= 0 | setup -99.4 ps (`func`), +359.6 ps (`shift`); hold -13.8 ps | R15, 257f1b9 |
-| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 124.0 ps | R15, 257f1b9 |
-| Insertion delay | <= 595 ps | 525.7 ps | R15, 257f1b9 |
-| Engine latency within 25 ps of its budget, every slot | budget 204 ps | 204.5 to 204.9 ps | R15, 257f1b9 |
-| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 360.8 ps, at a reach buffer of the top's tree) | R15, 257f1b9 |
-| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps (R14), top 28.9 ps (R15) | R14, R15 |
+| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +3.1 ps (sign-off) | R16, 274bec6 |
+| Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R16, 274bec6 |
+| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -88.3 ps at SS (TT +90.7, FF +162.3), hold -11.1 ps at SS, -6.9 ps at FF (TT +3.5) (sign-off) | R16, 274bec6 |
+| Flat timing across both levels, SS, TT and FF, `func` and `shift` | slack >= 0 | setup -88.3 ps (`func`), +357.9 ps (`shift`); hold -11.1 ps at SS, -6.9 ps at FF (`runs/flat_timing.rst`) | R16, 274bec6 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 127.3 ps | R16, 274bec6 |
+| Insertion delay | <= 595 ps | 529.7 ps | R16, 274bec6 |
+| Engine latency within 25 ps of its budget, every slot | budget 204 ps | 204.5 to 204.9 ps | R16, 274bec6 |
+| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 364.5 ps, at a reach buffer of the top's tree) | R16, 274bec6 |
+| Port skew (sign-off) | <= 44.4 ps | engine 30.3 ps, top 24.8 ps (worst corner, FF) | R16, 274bec6 |
 | Fine channels per 1,000 cycles, integration length 1 | >= 500 | 500 | top bench, run workload |
-| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R15 netlists |
-| Engine utilization | 53% | 52.78% | R14, 5f6c330 |
-| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R15, 257f1b9 |
-| SLVT share | <= 35% | engine 26.6%, top 14.9% | R14, R15 |
-| Hold buffers | < 10% of cell area | engine 4.5%, top 6.9% (515 scan delay cells among them) | R14, R15 |
-| Static IR drop per rail, both levels together | <= 3% (engine share 1%, top 2%) | VDD 1.54%, VSS 1.41% (engine 0.52% and 0.65%, top 1.02% and 0.76%) | R14, R15 |
-| Global route overflow | 0 | engine 0, top 0 | R14, R15 |
-| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean (the router's own check left 1 short) | R14, R15 |
-| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R14 |
-| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R14 |
-| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R15 top, R14 engine |
-| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines, pass | R15 top, R14 engine |
-| Cells | plan: about 25,000 per engine, 17,000 top | synthesis 27,820 per engine, 32,033 top; routed 31,267 per engine (R14), 40,242 top (R15), taps and fill aside | R14, R15 |
+| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R16 netlists |
+| Engine utilization | 53% | 52.78% | R16, 274bec6 |
+| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R16, 274bec6 |
+| SLVT share | <= 35% | engine 26.6%, top 14.9% | R16, 274bec6 |
+| Hold buffers | < 10% of cell area | engine 4.5%, top 6.9% (515 scan delay cells among them) | R16, 274bec6 |
+| Static IR drop per rail, both levels together | <= 3% (engine share 1%, top 2%) | VDD 1.51%, VSS 1.27% (engine 0.52% and 0.65%, top 0.99% and 0.62%) | R16, 274bec6 |
+| Global route overflow | 0 | engine 0, top 0 | R16, 274bec6 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 in the deck's 390 windows and clean; no router marker at either level | R16, 274bec6 |
+| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R16, 274bec6 |
+| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 30/30, 16/20 | R16, 274bec6 |
+| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R16, 274bec6 |
+| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines, pass | R16, 274bec6 |
+| Cells | plan: about 25,000 per engine, 17,000 top | synthesis 27,820 per engine, 32,033 top; routed 31,267 per engine, 40,242 top, taps and fill aside | R16, 274bec6 |
 
 ## What is closed and what is open
 
@@ -104,31 +107,56 @@ Closed in this state:
   the engines (M8 in its range, held back), wire RC fitted to extraction, scan
   delay cells at scan inputs behind the trunk, a power grid that meets the
   top's IR share, and GDS with the engines' layout.
-- Each level's thread count is pinned in its settings (engine 8, top 12), so
-  that a stage repeats whatever make is given.
+- Each level's thread count is pinned in its settings (engine 8, top 12). The
+  engine repeats byte for byte at its count; the top's detailed placement
+  does not quite (two mirrored cells apart between R15 and R16).
 - `make handoff RUN=...` collects the views of both levels with a manifest,
-  and writes the per-slot budget, boundary timing and flat timing tables; it
-  was tried on copies of R14's outputs. The release has not been made.
+  and writes the per-slot budget, boundary timing and flat timing tables.
+- Release 1.0 (below), with the hand-off of run R16.
 
 Open, in `signoff/pending` or below:
 
-- Top setup, -99.4 ps at SS on 94 endpoints, and 55 slew pins. The worst
-  paths are configuration writes to station 3 and station 7 whose planned
-  segment from the band to the first row gap the router still sent along the
-  die's edge (419 um for 128 um of pins), after 42 rounds of overflow removal
-  in the route stage's global route. Those nets are kept out of repair, so
-  nothing buffers them.
-- Top hold, -13.8 ps at FF on 25 endpoints, with no ECO after routing.
-- The incremental ECO: it keeps every untouched wire and its extraction no
-  longer breaks them, but on R14's top (E6) its detailed route had not
-  converged after 2 h 14 min. A trial on R15 (E7) was stopped in pin access
-  to leave memory to sign-off.
-- Routing: one M6 short between a planned net and engine 3 at its spine edge.
-- Skew over both levels, 124.0 ps against 100. The engine's own spread over
-  its flops and SRAM clock pins is 50.3 ps against the plan's 40 (R14), and
-  the top's gated registers spread 65.5 ps at the clock-tree stage of R15.
+- Top setup, -88.3 ps at SS on 141 endpoints. Probe P1 found the causes
+  (`runs/top_route.rst`): the collector's entry select, whose high-fanout
+  nets the route stage priced on placement parasitics; and configuration
+  writes to stations 3 and 7, slowed by hold buffers that serve a scan
+  neighbour on the net that it shares with the functional path, and by a
+  clock gate (`ICGx1`) that clocks the router's registers about 90 ps after
+  the stations.
+- Top hold, -11.1 ps at SS on 7 endpoints and -6.9 ps at FF on 10, with no
+  ECO after routing.
+- Top slew, 69 pins, 30 of them at planned spine repeaters whose segments the
+  route stage's global route still sent along the die's edges. An
+  incremental reroute cannot bring them back (E8a, GRT-0232); the fix
+  belongs in the route stage.
+- The incremental ECO: it now works at P1's causes (misplaced hold buffers
+  out, slow clock gates sized up, marker nets rerouted), and in trial E8c on
+  R15 it routed to 2,701 markers after its first pass against E6's 10,331,
+  but it was stopped in its second pass to leave memory to the release run,
+  so whether it converges is not known.
+- Skew over both levels, 127.3 ps against 100, from the router's registers
+  behind that clock gate to the stream's output registers. The engine's own
+  spread over its flops and SRAM clock pins is 50.2 ps against the budget's
+  40 ps, and the top drives each engine's `clk` pin with a
+  `BUFx2_ASAP7_75t_SL` where the budget and the engine's constraints assume
+  `BUFx2_ASAP7_75t_R` (`runs/handoff/budgets`).
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
+
+## Release 1.0
+
+Release 1.0 is commit 274bec6, built and judged by run R16 (26 and 27
+December 2026): `make signoff` from a clean clone with an empty build folder
+at the pinned thread counts, then `make handoff RUN=R16`. Its figures are in
+the table above and in `runs/release.rst`, its flat timing in
+`runs/flat_timing.rst`, its per-slot budgets and boundary timing in
+`runs/handoff/`, and the manifest of its views in `runs/handoff/MANIFEST.txt`.
+It is **not signed off**: the engine gives `SIGNOFF PASS`, the top does not,
+so `signoff run --release` was not run. The top was streamed from its routed
+database without the ECO stage. Open in this release: the top's setup, hold
+and slew misses, the skew over both levels, the engine's register spread and
+clock-pin driver against its budget, and the ECO's convergence, as listed
+above and in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -174,7 +202,10 @@ views), runs the whole sign-off of each level and the project's own checks
 (`make own-checks sample-latency`), and fails where any part fails. Under
 `make -j3` the engine's sign-off runs beside the top's flow and the own
 checks beside the top's sign-off; the release ran
-`make -j3 signoff THREADS=12 ENGINE_SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record`.
+`make -j3 signoff THREADS=12 ENGINE_SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record`
+(run R16: 5 hours 38 minutes from an empty build folder to the end of
+sign-off, with the top's route sharing the machine with a trial for part of
+it).
 `THREADS` sets the sign-off's jobs; the flow's stages run on the thread count
 that each level's settings pin (engine 8, top 12), whatever make is given,
 because routing and repair depend on it. At those counts the engine repeats
