@@ -5,9 +5,11 @@ This guide is for the chip team that places ``bagworm_spec`` in the backend
 ASIC. It lists the views that the flow writes, and gives the outline, pins,
 supply, clocks, modes and test access that the chip level must match. The
 *Bagworm-SPEC interface* gives every port and register, and the *Bagworm-SPEC
-specification* the function, floorplan and budgets. The block is **not
-signed off**: the README lists what is open, and ``signoff/pending`` lists
-every sign-off miss with its figure.
+specification* the function, floorplan and budgets. The released state is
+release 1.0, commit 274bec6, built by run R16. The block is **not signed
+off**: the engine passes sign-off and the top does not. The section What is
+open below gives the misses, and ``signoff/pending`` lists every sign-off
+miss with its figure.
 
 Views
 -----
@@ -30,7 +32,7 @@ the views stage writes the LEF and the Liberty views one corner a session.
    * - ``bagworm_spec/final/bagworm_spec.lef``
      - abstract of the top: outline, 207 signal pins on M5, ``VDD``
        and ``VSS`` on the M9 straps under the bumps (29 and 31 shapes in
-       R15), obstructions of the layers it uses
+       R15 and R16, whose LEF equals R15's), obstructions of the layers it uses
    * - ``bagworm_spec/final/bagworm_spec_{SS,TT,FF}.lib``
      - timing views at the three corners, each written in a session of its
        own from the extracted top with the engines' views, from constraints
@@ -50,6 +52,12 @@ the views stage writes the LEF and the Liberty views one corner a session.
    * - ``bagworm_spec/final/bagworm_spec.sdc``
      - the ``func`` constraints as the final stage read them; the
        constraints of each mode are in ``constraints/``
+
+For release 1.0, ``make handoff RUN=R16`` wrote them; the manifest of that
+hand-off, with each file's size and SHA-256, is ``runs/handoff/MANIFEST.txt``,
+and its tables are ``runs/handoff/budgets/slotN.rst`` (the budget of each
+slot beside its flat value), ``runs/handoff/boundary/slotN.rst`` (boundary
+timing by slot and direction) and ``runs/flat_timing.rst``.
 
 ``make handoff RUN=R<n>`` collects these views of both levels into
 ``build/handoff`` with the ``shift`` constraints written from each final
@@ -111,3 +119,22 @@ chains are stitched by location; ASAP7's scan flop has only an inverted
 output, so a pattern comes out of a chain inverted once per flop.
 ``rst_n`` and ``hresetn`` are active low; their minimum lengths and what each
 resets alone are in the interface, section Clocks and resets.
+
+What is open
+------------
+
+In release 1.0 (run R16), with the figures of ``signoff/pending``:
+
+- The top misses setup at SS by 88.3 ps on 141 endpoints, inside the top:
+  the collector's entry select and configuration writes to stations 3 and 7.
+  It misses hold by 11.1 ps at SS and 6.9 ps at FF on 17 endpoints, and 69
+  pins break the slew limit. No failing path crosses an engine's boundary
+  (``runs/handoff/boundary``).
+- Skew over both levels is 127.3 ps against the specification's 100 ps;
+  insertion delay (529.7 ps) and every slot's engine latency meet their
+  budgets.
+- Each engine's register arrivals spread 50.2 ps against the slot budget's
+  40 ps, and the top drives each engine's ``clk`` pin with a
+  ``BUFx2_ASAP7_75t_SL`` where the budget and the engine's constraints
+  assume a ``BUFx2_ASAP7_75t_R``.
+- The top was streamed from its routed database without its ECO stage.
