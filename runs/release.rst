@@ -90,7 +90,11 @@ judged again on the same outputs:
   so the top found no engine run that had judged the engine's GDS. The
   Makefile now starts the top's sign-off after the engine's. The same
   fault left the engines out of the top's power figure: 30.2 mW in the full
-  run, the top's own logic only, where R15 read 282.6 mW with the engines.
+  run, the top's own logic only. ``signoff run --record --only levels,power
+  --out build/signoff/top_levels_power`` on the same outputs passed both and
+  gave 282.6 mW with the engines (R15: 282.6 mW), which is the figure in
+  ``runs/signoff.csv``; it is an estimate, since the SRAMs' power rests on
+  their stated figures.
 
 What stays open at the top:
 

@@ -11,7 +11,7 @@ bagworm_spec,exceptions,6
 bagworm_spec,hold_slack_ns,-0.011114
 bagworm_spec,max_delays_ns,0.8889
 bagworm_spec,period_ns,0.8889
-bagworm_spec,power_mw,30.2258
+bagworm_spec,power_mw,282.568
 bagworm_spec,setup_slack_ns,-0.088337
 bagworm_spec,synth_cells,32033
 bagworm_spec,timed_endpoints,30300
