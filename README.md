@@ -200,12 +200,13 @@ from an empty build folder.
 floorplan, power grid, scan, placement, clock tree, route, ECO, final and
 views), runs the whole sign-off of each level and the project's own checks
 (`make own-checks sample-latency`), and fails where any part fails. Under
-`make -j3` the engine's sign-off runs beside the top's flow and the own
-checks beside the top's sign-off; the release ran
-`make -j3 signoff THREADS=12 ENGINE_SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record`
-(run R16: 5 hours 38 minutes from an empty build folder to the end of
-sign-off, with the top's route sharing the machine with a trial for part of
-it).
+`make -j3` the engine's sign-off runs beside the top's flow, the top's
+sign-off after it, and the own checks beside the top's sign-off. Release run
+R16 made its build in three invocations from one clean clone, the last
+`make -j3 signoff top_FINAL_SOURCE=7_route THREADS=12 ENGINE_SIGNOFF_THREADS=3
+SIGNOFF_FLAGS=--record` (`runs/release.rst`): 5 hours 38 minutes from an
+empty build folder to the end of sign-off, with the top's route sharing the
+machine with a trial for part of it.
 `THREADS` sets the sign-off's jobs; the flow's stages run on the thread count
 that each level's settings pin (engine 8, top 12), whatever make is given,
 because routing and repair depend on it. At those counts the engine repeats
