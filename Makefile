@@ -303,7 +303,7 @@ own-checks-selftest: build/platform/unpacked
 # runs, comes last. Each part leaves its exit status in $(SIGNOFF_OUT)/status.
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 OWN_LAYOUT_CHECKS := $(filter-out ir_drop,$(OWN_CHECKS))
-.PHONY: signoff signoff-engine signoff-top signoff-own
+.PHONY: signoff signoff-engine signoff-top signoff-own signoff-flat
 # The engine's sign-off may take fewer jobs, since it runs beside the top's flow.
 # SIGNOFF_FLAGS=--record writes the figures of a run of record to runs/signoff.csv.
 ENGINE_SIGNOFF_THREADS ?= $(THREADS)
@@ -327,11 +327,21 @@ signoff-own: engine-abstract top-final
 	$(MAKE) own-checks OWN_CHECKS="$(OWN_LAYOUT_CHECKS)"; echo $$? > $(SIGNOFF_STATUS)/own
 	$(MAKE) sample-latency; echo $$? > $(SIGNOFF_STATUS)/latency
 
-signoff: signoff-engine signoff-top signoff-own
+# The flat timing summary of record (runs/flat_timing.rst) comes from the hand-off's flat
+# sessions at every mode and corner, which make handoff then reuses. RUN names the run in it.
+SIGNOFF_RUN = $(or $(RUN),at commit $(shell git rev-parse --short HEAD))
+signoff-flat: engine-abstract top-final
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/flat
+	$(MAKE) handoff-timing && python3 checks/flat_timing/summary.py --sessions $(HANDOFF_TIMING)/sessions \
+	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --run "$(SIGNOFF_RUN)" \
+	  --output $(FLAT_TIMING_SUMMARY); echo $$? > $(SIGNOFF_STATUS)/flat
+
+signoff: signoff-engine signoff-top signoff-own signoff-flat
 	@rm -f $(SIGNOFF_STATUS)/ir; \
 	$(MAKE) own-checks OWN_CHECKS=ir_drop OWN_SIMULATIONS=0; echo $$? > $(SIGNOFF_STATUS)/ir; \
 	status=0; \
-	for part in engine top own latency ir; do \
+	for part in engine top own latency flat ir; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
 	  echo "$$part: $$code"; \
 	  test "$$code" = 0 || status=1; \
