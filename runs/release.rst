@@ -192,3 +192,16 @@ within 25 ps of the budget, and two items off it in every slot:
 The boundary tables show no failing boundary path in any slot: the closest
 is the engine's readout and read-data outputs, with 3.3 ps of hold at FF in
 slot 0.
+
+After the run
+-------------
+
+- In R16 the flat timing summary was written by ``make handoff``. ``make
+  signoff`` now writes it (target ``signoff-flat``, from the same flat
+  sessions, which ``make handoff`` reuses). Run in the release clone on R16's
+  sessions, it wrote a ``runs/flat_timing.rst`` equal to the committed one.
+- A first try of that target in the clone was started without
+  ``top_FINAL_SOURCE=7_route``, so make began the top's ECO stage; it was
+  stopped after 15 minutes. It rewrote the clone's final-stage stamp and
+  wrote ECO reports into the clone's build folder, after the hand-off had been
+  collected; no released file was touched.
