@@ -162,3 +162,18 @@ E8c gives no routed figure. Its first passes compare with E6's (10,331 and
 3,264 markers), so fewer touched nets in the spine helped, but it is not
 known whether it converges or what timing it ends with. The release run
 therefore streamed the routed database without the ECO stage, as R15 did.
+
+E9: the same stage on R16
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release, the committed top ECO ran on a copy of R16's routed top at
+the pinned 12 threads. It removed 70 hold buffers, sized ``_50377_`` to
+``ICGx2`` (worst slew on its net 195 ps), listed 17 detoured nets,
+repair_design added 81 buffers on 73 nets, setup repair resized 14 cells and
+hold repair added 243 buffers. The global route ended with 16 overflows. The
+first detailed route stopped with DRT-1231 on
+``u_register_file.overrun[0]_reg/SE`` again, and the retry took the wires off
+``net4139``. The router's passes then read 3,004 and 358 markers (28 and
+about 20 minutes each), against E8c's 2,701 and 1,969. The session ended
+during the third pass, so E9 gives no routed figure either; it is the first
+trial whose markers fell by almost ten times in a pass.

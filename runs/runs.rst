@@ -614,6 +614,18 @@ views.
      - 0
      - 6,088.9 (top); 4,399.9 (engine)
      - Release 1.0 (run R16)
+   * - E9
+     - ``bagworm_spec``
+     - the committed top ECO on R16's ``7_route.odb`` (12 threads), in its
+       third detailed-route pass when the session ended (3,004 and 358
+       markers after the first two)
+     - -88.3 (before)
+     -
+     - -11.1 (before)
+     - 16
+     -
+     -
+     - Targeted ECO at the causes of R15's misses (E8)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
