@@ -174,6 +174,7 @@ hold repair added 243 buffers. The global route ended with 16 overflows. The
 first detailed route stopped with DRT-1231 on
 ``u_register_file.overrun[0]_reg/SE`` again, and the retry took the wires off
 ``net4139``. The router's passes then read 3,004 and 358 markers (28 and
-about 20 minutes each), against E8c's 2,701 and 1,969. The session ended
-during the third pass, so E9 gives no routed figure either; it is the first
-trial whose markers fell by almost ten times in a pass.
+about 20 minutes each), against E8c's 2,701 and 1,969. It was in its third
+pass when this record was written, before the session's end, so E9 gives no
+routed figure either; it is the first trial whose markers fell by almost ten
+times in a pass.

@@ -617,7 +617,7 @@ views.
    * - E9
      - ``bagworm_spec``
      - the committed top ECO on R16's ``7_route.odb`` (12 threads), in its
-       third detailed-route pass when the session ended (3,004 and 358
+       third detailed-route pass when this record was written (3,004 and 358
        markers after the first two)
      - -88.3 (before)
      -
