@@ -176,5 +176,6 @@ first detailed route stopped with DRT-1231 on
 ``net4139``. The router's passes then read 3,004 and 358 markers (28 and
 about 20 minutes each), against E8c's 2,701 and 1,969. It was in its third
 pass when this record was written, before the session's end, so E9 gives no
-routed figure either; it is the first trial whose markers fell by almost ten
+routed figure either; it was stopped in that pass (60% through it) to end the
+session between runs. It is the first trial whose markers fell by almost ten
 times in a pass.
