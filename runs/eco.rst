@@ -174,8 +174,41 @@ hold repair added 243 buffers. The global route ended with 16 overflows. The
 first detailed route stopped with DRT-1231 on
 ``u_register_file.overrun[0]_reg/SE`` again, and the retry took the wires off
 ``net4139``. The router's passes then read 3,004 and 358 markers (28 and
-about 20 minutes each), against E8c's 2,701 and 1,969. It was in its third
-pass when this record was written, before the session's end, so E9 gives no
-routed figure either; it was stopped in that pass (60% through it) to end the
-session between runs. It is the first trial whose markers fell by almost ten
-times in a pass.
+about 20 minutes each), against E8c's 2,701 and 1,969. At the start of the
+third pass, 57 minutes in, the router stopped with DRT-1231 a second time, on
+``u_channelizer.u_bin_select.u_control.pending_chan[16]_reg/SI``; the retry
+took the wires off ``net7727`` and began the route again from its pin access.
+That second route was 60% through its first pass (1,661 markers) when it was
+stopped to end the session between runs. The record written during the session
+took that second route for the router's third pass; the log shows the restart.
+E9 gives no routed figure either. It is the first trial whose markers fell
+by almost ten times in a pass.
+
+Probe P12: where DRT-1231 and the detours come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on R16's routed top and on the database that the committed ECO had
+just before its detailed route (the ECO run to that point in a scratch
+folder, then written out):
+
+- **DRT-1231.** In R16's routed database every signal pin of a standard
+  cell has a preferred access point. Just before the ECO's detailed route
+  only 648 pins lack one, all on the ECO's new buffers, whose nets have no
+  wire yet; ``pin_access`` on that database gives every pin one. Moving a pin
+  to another net and back keeps its access point. So no pin enters the router
+  without an access point; the fault arises inside the router, on a net whose
+  wire the ECO kept, when a pass rips that wire up.
+- **Time.** The kept wires saved the router no time: E9's first two passes
+  took 28 and 27 minutes, the route stage's of R16 31 and 33.
+- **Detours.** 14 of R16's 17 detoured nets are one segment each from a
+  repeater in the band's top rows (y about 33 um) to one in the first row gap
+  (y about 148 um), about 115 um straight up over engine 0 or 4. Most are
+  the long halves of planned spine nets that the placement stage's repair
+  split with a ``BUFx12f`` next to the band's repeater, before the route stage
+  makes the planned nets dont_touch. Their guides stay on M1 to M3 or climb
+  the spine's foot: ``net944`` runs east along the row under engine 4 to the
+  die's edge, up the 1.08 um between engine 4 and the edge, and back west at
+  the gap (373 um of wire for 117 um of pins). Over engine 4's east half only
+  88 nets cross y = 90 um on M7, against about 2,000 tracks there once the
+  straps (1.2 um pairs at a 10.8 um pitch) and the reserve are taken off.
+  Why the global router does not take M7 there is not settled.

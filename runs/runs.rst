@@ -616,9 +616,10 @@ views.
      - Release 1.0 (run R16)
    * - E9
      - ``bagworm_spec``
-     - the committed top ECO on R16's ``7_route.odb`` (12 threads), in its
-       third detailed-route pass when this record was written (3,004 and 358
-       markers after the first two)
+     - the committed top ECO on R16's ``7_route.odb`` (12 threads): 3,004
+       and 358 markers after the router's first two passes, then DRT-1231 at
+       the start of the third; the retry began the route again and was stopped
+       60% into its first pass
      - -88.3 (before)
      -
      - -11.1 (before)

@@ -274,7 +274,140 @@ report_to eco_global.txt \
   [list global_route -end_incremental -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $report_dir/eco_congestion.rpt]
 
+# PLANNED TRUNKS
+# Most detoured nets are single segments from a repeater in the band's top rows to one in the
+# first row gap, about 115 um straight up over engine 0 or 4, where M7 carries fewer than a
+# hundred of its two thousand tracks. The route stage's global route took them round the
+# engine on M2 and M3 instead: net944 runs east to the die's edge, up the 1 um between engine
+# 4 and the edge, and back west, 373 um for 117 um of pins, and some others climb the spine's
+# foot. Each such segment gets the path planned for it at the floorplan: a stack at each end
+# and one M7 trunk over the engine, in a gcell column that no M7 strap covers, as guides for
+# the detailed router. It takes only nets of two pins that lie within 20 um across and at
+# least 50 um apart.
+proc gcell_index {lines value} {
+  set index 0
+  while {$index < [llength $lines] - 1 && [lindex $lines [expr {$index + 1}]] <= $value} {
+    incr index
+  }
+  return $index
+}
+proc m7_straps {} {
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $straps]
+}
+proc plan_trunk {net straps} {
+  set tech [ord::get_db_tech]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+    return 0
+  }
+  set ends {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      return 0
+    }
+    lappend ends [list $x $y [gcell_index $xs $x] [gcell_index $ys $y]]
+  }
+  set ends [lsort -integer -index 1 $ends]
+  lassign $ends lower upper
+  if {abs([lindex $lower 0] - [lindex $upper 0]) > 20000 || [lindex $upper 1] - [lindex $lower 1] < 50000} {
+    return 0
+  }
+  # The trunk's column: the one nearest the upper end whose span no strap touches.
+  set column -1
+  set pitch [[$tech findLayer M7] getPitch]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {[lindex $upper 2] + $step}]
+    set x0 [lindex $xs $candidate]
+    set x1 [lindex $xs [expr {$candidate + 1}]]
+    set clear 1
+    foreach strap $straps {
+      if {[lindex $strap 0] < $x1 + $pitch && [lindex $strap 1] > $x0 - $pitch} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set column $candidate
+      break
+    }
+  }
+  if {$column < 0} {
+    return 0
+  }
+  $net clearGuides
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+  set boxes {}
+  foreach end [list $lower $upper] {
+    lassign $end x y end_column row
+    set c0 [expr {min($end_column, $column) - 1}]
+    set c1 [expr {max($end_column, $column) + 2}]
+    set box [odb::new_Rect [lindex $xs $c0] [lindex $ys [expr {$row - 1}]] [lindex $xs $c1] [lindex $ys [expr {$row + 2}]]]
+    lappend boxes $box
+    for {set index 0} {$index < 7} {incr index} {
+      set layer [$tech findLayer [lindex $layers $index]]
+      set via [$tech findLayer [lindex $layers [expr {min($index + 1, 6)}]]]
+      set guide [odb::dbGuide_create $net $layer $via $box 0]
+      if {$index == 0} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+  set trunk [odb::new_Rect [lindex $xs $column] [[lindex $boxes 0] yMin] [lindex $xs [expr {$column + 1}]] \
+    [[lindex $boxes 1] yMax]]
+  set m7 [$tech findLayer M7]
+  odb::dbGuide_create $net $m7 $m7 $trunk 0
+  return 1
+}
+set straps [m7_straps]
+set planned_trunks {}
+foreach name [dict keys $detours] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [plan_trunk $net $straps]} {
+    lappend planned_trunks $name
+  }
+}
+add_report_line [format "  %-16s %d %s" planned_trunks [llength $planned_trunks] $planned_trunks]
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# Every signal wire comes off before the detailed route, and the router follows the guides,
+# which the incremental global route kept for every net that the ECO did not touch. With the
+# kept wires in place, the router stopped with DRT-1231 on a pin of an untouched net, a
+# scan input or enable beside the new cells, in every trial on the top (E8b, E8c, E9); each
+# stop starts the route again, and in E9 the second came 57 minutes in, at the start of the
+# router's third pass. Before the route every pin had its access point; the fault arises
+# inside the router. The kept wires saved no time either: E9's first two passes took 28 and
+# 27 minutes, the route stage's 31 and 33. Only the touched nets get a new global route, so
+# the other nets keep the route stage's layers and paths.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+add_report_line [format "  %-16s %d" cleared_wires $cleared]
 
 # The router can stop with DRT-1231 on a pin that lost its access point next to a new or
 # moved cell, on a net that was not touched. That net loses its wires too, and the router

@@ -194,7 +194,9 @@ the engine flow through placement with its constraint, macro, supply,
 floorplan and scan checks, timing views of the placed engine,
 `signoff run --early` at both levels, the engine's scan shift simulation and
 the four-state check at both levels. It takes about 25 minutes on 4 threads
-from an empty build folder.
+from an empty build folder on this machine; CI's run of release 1.0 took
+34 minutes (2,066 s), over the 20 minutes that CI aims at and within its
+three-hour limit.
 
 `make signoff` builds both levels from the checkout to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, route, ECO, final and
