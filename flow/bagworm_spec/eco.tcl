@@ -275,15 +275,18 @@ report_to eco_global.txt \
     -congestion_report_file $report_dir/eco_congestion.rpt]
 
 # PLANNED TRUNKS
-# Most detoured nets are single segments from a repeater in the band's top rows to one in the
-# first row gap, about 115 um straight up over engine 0 or 4, where M7 carries fewer than a
-# hundred of its two thousand tracks. The route stage's global route took them round the
-# engine on M2 and M3 instead: net944 runs east to the die's edge, up the 1 um between engine
-# 4 and the edge, and back west, 373 um for 117 um of pins, and some others climb the spine's
-# foot. Each such segment gets the path planned for it at the floorplan: a stack at each end
-# and one M7 trunk over the engine, in a gcell column that no M7 strap covers, as guides for
-# the detailed router. It takes only nets of two pins that lie within 20 um across and at
-# least 50 um apart.
+# The floorplan plans the stations' sample and configuration nets on M7 trunks over the engines
+# beside the spine, with a repeater in the band's top rows and in each row gap. The global
+# router does not keep to that plan: in R16 most planned segments climb the spine on M2 and
+# M3 (spine_route186: 119 um of M3 and 43 of M2, none of M7), and 14 of its 17 detoured nets
+# are band-to-gap segments that it took round engine 4 on M2 and M3 (net944: east to the die's
+# edge, up the 1 um between engine 4 and the edge, and back west, 373 um for 117 um of pins).
+# Over engine 4's east half fewer than a hundred nets cross on M7, of about two thousand
+# tracks. Every planned segment, and every detoured net of the same shape, therefore gets its
+# path as guides for the detailed router: a stack at each end and one M7 trunk, three gcells
+# wide, over a column that no M7 strap covers. A net qualifies when its two farthest pins lie
+# at least 50 um apart in y and within 20 um in x, and any other pin lies within 12 um in y of
+# one of them, so that it joins that end's stack.
 proc gcell_index {lines value} {
   set index 0
   while {$index < [llength $lines] - 1 && [lindex $lines [expr {$index + 1}]] <= $value} {
@@ -313,29 +316,41 @@ proc plan_trunk {net straps} {
   set xs [$grid getGridX]
   set ys [$grid getGridY]
   set iterms [$net getITerms]
-  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+  if {[llength $iterms] < 2 || [llength $iterms] > 4 || [llength [$net getBTerms]] != 0} {
     return 0
   }
-  set ends {}
+  set pins {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
       return 0
     }
-    lappend ends [list $x $y [gcell_index $xs $x] [gcell_index $ys $y]]
+    lappend pins [list $x $y [gcell_index $xs $x] [gcell_index $ys $y]]
   }
-  set ends [lsort -integer -index 1 $ends]
-  lassign $ends lower upper
+  set pins [lsort -integer -index 1 $pins]
+  set lower [lindex $pins 0]
+  set upper [lindex $pins end]
   if {abs([lindex $lower 0] - [lindex $upper 0]) > 20000 || [lindex $upper 1] - [lindex $lower 1] < 50000} {
     return 0
   }
-  # The trunk's column: the one nearest the upper end whose span no strap touches.
+  set lower_pins [list $lower]
+  set upper_pins [list $upper]
+  foreach pin [lrange $pins 1 end-1] {
+    if {[lindex $pin 1] - [lindex $lower 1] <= 12000} {
+      lappend lower_pins $pin
+    } elseif {[lindex $upper 1] - [lindex $pin 1] <= 12000} {
+      lappend upper_pins $pin
+    } else {
+      return 0
+    }
+  }
+  # The trunk's columns: the three nearest the upper end that no strap comes within a track of.
   set column -1
   set pitch [[$tech findLayer M7] getPitch]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-    set candidate [expr {[lindex $upper 2] + $step}]
+  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10} {
+    set candidate [expr {[lindex $upper 2] - 1 + $step}]
     set x0 [lindex $xs $candidate]
-    set x1 [lindex $xs [expr {$candidate + 1}]]
+    set x1 [lindex $xs [expr {$candidate + 3}]]
     set clear 1
     foreach strap $straps {
       if {[lindex $strap 0] < $x1 + $pitch && [lindex $strap 1] > $x0 - $pitch} {
@@ -354,11 +369,19 @@ proc plan_trunk {net straps} {
   $net clearGuides
   set layers {M1 M2 M3 M4 M5 M6 M7}
   set boxes {}
-  foreach end [list $lower $upper] {
-    lassign $end x y end_column row
-    set c0 [expr {min($end_column, $column) - 1}]
-    set c1 [expr {max($end_column, $column) + 2}]
-    set box [odb::new_Rect [lindex $xs $c0] [lindex $ys [expr {$row - 1}]] [lindex $xs $c1] [lindex $ys [expr {$row + 2}]]]
+  foreach end [list $lower_pins $upper_pins] {
+    set c0 $column
+    set c1 [expr {$column + 2}]
+    set r0 [lindex $end 0 3]
+    set r1 $r0
+    foreach pin $end {
+      set c0 [expr {min($c0, [lindex $pin 2])}]
+      set c1 [expr {max($c1, [lindex $pin 2])}]
+      set r0 [expr {min($r0, [lindex $pin 3])}]
+      set r1 [expr {max($r1, [lindex $pin 3])}]
+    }
+    set box [odb::new_Rect [lindex $xs [expr {$c0 - 1}]] [lindex $ys [expr {$r0 - 1}]] \
+      [lindex $xs [expr {$c1 + 2}]] [lindex $ys [expr {$r1 + 2}]]]
     lappend boxes $box
     for {set index 0} {$index < 7} {incr index} {
       set layer [$tech findLayer [lindex $layers $index]]
@@ -369,21 +392,40 @@ proc plan_trunk {net straps} {
       }
     }
   }
-  set trunk [odb::new_Rect [lindex $xs $column] [[lindex $boxes 0] yMin] [lindex $xs [expr {$column + 1}]] \
+  set trunk [odb::new_Rect [lindex $xs $column] [[lindex $boxes 0] yMin] [lindex $xs [expr {$column + 3}]] \
     [[lindex $boxes 1] yMax]]
   set m7 [$tech findLayer M7]
   odb::dbGuide_create $net $m7 $m7 $trunk 0
   return 1
 }
 set straps [m7_straps]
+set trunk_candidates [dict keys $detours]
+foreach inst [$block getInsts] {
+  if {[string match spine_repeater* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend trunk_candidates [$net getName]
+      }
+    }
+  }
+}
 set planned_trunks {}
-foreach name [dict keys $detours] {
+set unplanned {}
+foreach name [lsort -unique $trunk_candidates] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [plan_trunk $net $straps]} {
     lappend planned_trunks $name
+  } else {
+    lappend unplanned $name
   }
 }
-add_report_line [format "  %-16s %d %s" planned_trunks [llength $planned_trunks] $planned_trunks]
+add_report_line [format "  %-16s %d of %d" planned_trunks [llength $planned_trunks] \
+  [llength [lsort -unique $trunk_candidates]]]
+set handle [open $report_dir/eco_trunks.txt w]
+puts $handle "planned: $planned_trunks"
+puts $handle "left to the global route: $unplanned"
+close $handle
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
