@@ -137,4 +137,7 @@ In release 1.0 (run R16), with the figures of ``signoff/pending``:
   40 ps, and the top drives each engine's ``clk`` pin with a
   ``BUFx2_ASAP7_75t_SL`` where the budget and the engine's constraints
   assume a ``BUFx2_ASAP7_75t_R``.
-- The top was streamed from its routed database without its ECO stage.
+- The top was streamed from its routed database without its ECO stage. The
+  ECO stage as committed after the release routes to the end but leaves the
+  top worse (trial E12 in the run records), so a later release is expected
+  to change the top's route stage, not only its ECO.

@@ -212,3 +212,80 @@ folder, then written out):
   88 nets cross y = 90 um on M7, against about 2,000 tracks there once the
   straps (1.2 um pairs at a 10.8 um pitch) and the reserve are taken off.
   Why the global router does not take M7 there is not settled.
+
+E10 to E13: every net from its guides, and planned trunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each on a copy of R16's build (flow as at release 1.0, the ECO as each
+commit left it), by ``make top-eco`` at the pinned 12 threads:
+
+- **E10** took every signal wire off before the detailed route (40,909
+  wires), so that the router follows the guides. It was stopped after
+  4 minutes, in the router's pin access, to add planned trunks.
+- **E11** also gave the 14 band-to-gap detoured segments M7 trunks (the
+  other three detoured nets have more pins or run across). Its edits and
+  global route equalled E9's: 70 hold buffers out, ``_50377_`` to ``ICGx2``,
+  243 hold buffers in, the largest move within the 10 um bound after the
+  5 um bound failed on two cells. The router's first pass ended with 13,176
+  markers in 27 minutes (the route stage of R16: 12,944 in 31). It was
+  stopped in the second pass, 40 minutes in, to start E12, since probe P12
+  showed that most planned segments leave M7 too.
+- **E12** plans every net of a spine repeater and every detoured net of the
+  same shape: 244 of the 966 candidate nets qualified (the rest are the
+  band's horizontal inputs to the repeaters, and segments with a third pin
+  far from both ends). Edits and global route as in E11. The router's
+  passes read 14,639, 2,238, 1,609, 290 and 205 markers, then stalled near
+  100 (mostly shorts on M6) until its 20th pass and fell to 25 by its 50th,
+  against R16's route stage, which reached 0 in 43 passes. Where the
+  planned ends meet the grid: the top's M6 straps run as VSS and VDD pairs
+  at y = 33.85 to 34.52 um, in the band's top row where the band's
+  repeaters stand, and in the middle of each row gap (147.25 to 147.92 um in
+  the first), where the gap's repeaters stand, so each end's stack has
+  about 1.4 um of the 1.7 um box that E12 gives it on M6. The incremental
+  global route also left 15 overflows on M6 and 1 on M7, as in E8b and E9.
+  The router ended after 61 passes with 22 markers, all but a few of them
+  shorts on M6. On the ECO's own extraction afterwards (OpenROAD, SS and
+  FF) setup read -734.3 ps, hold -11.8 ps, 76 slew, load or fanout misses
+  and 22 router markers, against -88.3 ps, -11.1 ps, 69 and 0 before it.
+  The worst path, ``router_cfg_wdata[0]_reg`` to
+  ``u_station3.cfg_wdata_out[0]_reg``, passes five hold buffers that the
+  hold repair put back on the net shared with a scan input (135 ps), then a
+  ``BUFx2`` that repair added (``wire10363``), whose 118.5 fF net reaches
+  ``spine_repeater270`` at 567 ps of slew and costs 777 ps there. The
+  trunks did their part: of R16's 17 detoured nets only ``net3067`` and
+  ``net3630`` are still detoured, and no planned segment is. But the nets
+  that the ECO touched near the spine's foot, routed anew by the
+  incremental global route beside the kept guides, are detoured now:
+  eight new ones, up to 555.7 um of wire for 74.0 um of pins
+  (``net10368``; ``router_cfg_wdata[1]``: 546.0 um for 83.6 um). The
+  global route priced them before the trunks took the planned nets out of
+  the foot, so it saw the foot as full. E12's database is therefore not
+  used; the top stays on R16's routed database.
+- **E13**, in a scratch folder beside E12, gave each end's stack seven gcell
+  rows (4 um) instead of three, and ran the incremental global route
+  without ``-resistance_aware``. Its global route spread the touched nets
+  more evenly over M2 to M6 but left the same 15 overflows on M6 and 1 on
+  M7, so they come from the two-dimensional route, not from layer
+  assignment. Its router read 13,902, 2,150 and 1,553 markers in its first
+  three passes (E12: 14,639, 2,238 and 1,609). It was stopped in its fourth
+  pass, 1 h 26 min in, to give E12 the machine for its last passes.
+
+What E10 to E13 settle, and what they leave
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- With every wire taken off, the router no longer stopped with DRT-1231
+  (E11, E12, E13), and its passes took as long as with kept wires.
+- Guides planned by script keep the spine's segments on M7: no planned
+  segment of E12 is detoured. The global route of the route stage does not
+  do this on its own (probe P12).
+- An ECO that reroutes touched nets by the incremental global route beside
+  the route stage's guides detours them at the spine's foot, as E8a found
+  for the detoured nets themselves. The plan therefore belongs in the route
+  stage, before the global route: keep repair off the planned nets from
+  placement on (the placement stage's repair split them with ``BUFx12f``
+  buffers), give every planned segment its guides, and let the global route
+  see the foot that the trunks leave free. The end stacks need room beside
+  the M6 strap pairs in the band's top row and in each gap (E12's 22 shorts
+  on M6; E13's taller stacks were not routed to the end).
+- The 15 overflows on M6 that the incremental global route leaves come from
+  its two-dimensional route (E13); where they lie was not read.

@@ -627,6 +627,52 @@ views.
      -
      -
      - Targeted ECO at the causes of R15's misses (E8)
+   * - P12
+     - ``bagworm_spec``
+     - reading of R16's routed database and of the ECO's database before its
+       detailed route: access points, planned segments' layers, straps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Probe P12: where DRT-1231 and the detours come from
+   * - E10, E11
+     - ``bagworm_spec``
+     - the top ECO on a copy of R16's build with every wire taken off (E10),
+       and with M7 trunks for 14 detoured segments (E11); stopped in pin
+       access and in the second router pass (13,176 markers after the first)
+     - -88.3 (before)
+     -
+     - -11.1 (before)
+     - 16
+     -
+     -
+     - E10 to E13: every net from its guides, and planned trunks
+   * - E12
+     - ``bagworm_spec``
+     - ``make top-eco`` on a copy of R16's build (12 threads): every wire off,
+       244 planned trunks; 61 router passes
+     - -734.3 (after, flow's extraction)
+     - -8,122.1
+     - -11.8 (after)
+     - 16 (M6 15, M7 1)
+     - 22 router markers
+     -
+     - E10 to E13: every net from its guides, and planned trunks
+   * - E13
+     - ``bagworm_spec``
+     - as E12, with taller end stacks and no resistance-aware layer
+       assignment, in a scratch folder; stopped in its fourth router pass
+       (1,553 markers after the third)
+     -
+     -
+     -
+     - 16 (M6 15, M7 1)
+     -
+     -
+     - E10 to E13: every net from its guides, and planned trunks
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

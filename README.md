@@ -32,9 +32,12 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   were faults of the run (a stale pending row, and the top's sign-off
   started while the engine's was rewriting its folder), and both pass when
   judged again on the same outputs.
-- The top was released from its routed database without the ECO stage: the
-  ECO that works at the causes of the misses (trial E8) has not yet been
-  seen to route to the end.
+- The top was released from its routed database without the ECO stage.
+  The ECO stage as now committed routes to the end (trial E12, after the
+  release, on a copy of R16's build) but leaves the top worse: setup
+  -734.3 ps and 22 router markers on its own extraction, since the nets it
+  touches near the spine's foot are rerouted round it (`runs/eco.rst`).
+  The top therefore stays on its routed database.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -125,15 +128,25 @@ Open, in `signoff/pending` or below:
   the stations.
 - Top hold, -11.1 ps at SS on 7 endpoints and -6.9 ps at FF on 10, with no
   ECO after routing.
-- Top slew, 69 pins, 30 of them at planned spine repeaters whose segments the
-  route stage's global route still sent along the die's edges. An
-  incremental reroute cannot bring them back (E8a, GRT-0232); the fix
-  belongs in the route stage.
-- The incremental ECO: it now works at P1's causes (misplaced hold buffers
-  out, slow clock gates sized up, marker nets rerouted), and in trial E8c on
-  R15 it routed to 2,701 markers after its first pass against E6's 10,331,
-  but it was stopped in its second pass to leave memory to the release run,
-  so whether it converges is not known.
+- Top slew, 69 pins, 33 of them on planned spine segments. Probe P12
+  (`runs/eco.rst`) found that the route stage's global route keeps few
+  planned segments on M7: most climb the spine on M2 and M3, and 13 of the
+  failing ones run round engine 4 or up the spine's foot. The placement
+  stage's repair had also split many planned nets with a `BUFx12f`, before
+  the route stage makes them dont_touch. In trial E12, guides planned by
+  script kept every planned segment on M7, so the plan works; it belongs
+  in the route stage, before the global route, with repair kept off the
+  planned nets from placement on and room for the end stacks beside the M6
+  strap pairs in the band's top row and the gaps.
+- The incremental ECO: it works at P1's causes (misplaced hold buffers out,
+  slow clock gates sized up, marker nets rerouted), takes every signal wire
+  off before the detailed route, since the router stopped with DRT-1231 on
+  kept wires in every earlier trial, and plans the spine's segments on M7
+  as guides. Trial E12 routed to the end with 22 markers (shorts on M6 at
+  the planned ends and at 15 overflows that its global route left), and
+  setup read -734.3 ps: the nets that it touched near the spine's foot were
+  rerouted round it, and the hold repair put hold buffers back on the
+  configuration nets that a scan input shares.
 - Skew over both levels, 127.3 ps against 100, from the router's registers
   behind that clock gate to the stream's output registers. The engine's own
   spread over its flops and SRAM clock pins is 50.2 ps against the budget's
@@ -200,7 +213,8 @@ three-hour limit.
 
 `make signoff` builds both levels from the checkout to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, route, ECO, final and
-views), runs the whole sign-off of each level and the project's own checks
+views; give it `top_FINAL_SOURCE=7_route`, as release 1.0 did, since the
+top's ECO stage as committed makes the top worse, trial E12), runs the whole sign-off of each level and the project's own checks
 (`make own-checks sample-latency`), and fails where any part fails. Under
 `make -j3` the engine's sign-off runs beside the top's flow, the top's
 sign-off after it, and the own checks beside the top's sign-off. Release run
