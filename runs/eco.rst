@@ -243,8 +243,15 @@ commit left it), by ``make top-eco`` at the pinned 12 threads:
   the first), where the gap's repeaters stand, so each end's stack has
   about 1.4 um of the 1.7 um box that E12 gives it on M6. The incremental
   global route also left 15 overflows on M6 and 1 on M7, as in E8b and E9.
-  The router ended after 61 passes with 22 markers, all but a few of them
-  shorts on M6. On the ECO's own extraction afterwards (OpenROAD, SS and
+  The router ended after 61 passes with 22 markers, 16 of them shorts on
+  M6. Read from its marker report, none lies at a planned end in the band
+  or a gap: 20 lie in the spine's foot, on M6 against the edges of engines
+  0 and 4 (x = 184.08 and 196.08 um, y = 45 to 91 um) and against the grid,
+  on nets that the ECO added or rerouted (``net10311``, ``net10327`` and
+  others) and one clock net; two lie against engine 3's edge at y = 421 um,
+  on the planned segments ``spine_route297`` and ``spine_route357``, whose
+  end boxes reach from the trunk to a station register in the spine beside
+  the engine. On the ECO's own extraction afterwards (OpenROAD, SS and
   FF) setup read -734.3 ps, hold -11.8 ps, 76 slew, load or fanout misses
   and 22 router markers, against -88.3 ps, -11.1 ps, 69 and 0 before it.
   The worst path, ``router_cfg_wdata[0]_reg`` to
@@ -284,8 +291,12 @@ What E10 to E13 settle, and what they leave
   stage, before the global route: keep repair off the planned nets from
   placement on (the placement stage's repair split them with ``BUFx12f``
   buffers), give every planned segment its guides, and let the global route
-  see the foot that the trunks leave free. The end stacks need room beside
-  the M6 strap pairs in the band's top row and in each gap (E12's 22 shorts
-  on M6; E13's taller stacks were not routed to the end).
+  see the foot that the trunks leave free. The end stacks stand beside M6
+  strap pairs in the band's top row and in each gap, which leaves them
+  about 1.4 um of their 1.7 um box on M6; E12's markers do not lie there,
+  but an end that reaches a station register beside an engine gave two
+  shorts against the engine.
 - The 15 overflows on M6 that the incremental global route leaves come from
-  its two-dimensional route (E13); where they lie was not read.
+  its two-dimensional route (E13). The run wrote no congestion file, so
+  where they lie was not read; E12's markers in the spine's foot suggest
+  that they lie there.

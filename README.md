@@ -136,14 +136,14 @@ Open, in `signoff/pending` or below:
   the route stage makes them dont_touch. In trial E12, guides planned by
   script kept every planned segment on M7, so the plan works; it belongs
   in the route stage, before the global route, with repair kept off the
-  planned nets from placement on and room for the end stacks beside the M6
-  strap pairs in the band's top row and the gaps.
+  planned nets from placement on.
 - The incremental ECO: it works at P1's causes (misplaced hold buffers out,
   slow clock gates sized up, marker nets rerouted), takes every signal wire
   off before the detailed route, since the router stopped with DRT-1231 on
   kept wires in every earlier trial, and plans the spine's segments on M7
-  as guides. Trial E12 routed to the end with 22 markers (shorts on M6 at
-  the planned ends and at 15 overflows that its global route left), and
+  as guides. Trial E12 routed to the end with 22 markers, 20 of them in
+  the spine's foot against the edges of engines 0 and 4 on nets that it
+  touched, where its global route left 15 overflows on M6, and
   setup read -734.3 ps: the nets that it touched near the spine's foot were
   rerouted round it, and the hold repair put hold buffers back on the
   configuration nets that a scan input shares.
