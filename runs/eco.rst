@@ -300,3 +300,14 @@ What E10 to E13 settle, and what they leave
   its two-dimensional route (E13). The run wrote no congestion file, so
   where they lie was not read; E12's markers in the spine's foot suggest
   that they lie there.
+
+D3: the planned trunks in the route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage of R16, run again from R16's ``6_cts.odb`` at the pinned 12
+threads in a scratch folder. The trunk planner is moved into a file of its
+own, shared with the ECO, and the route stage calls it after its global
+route, before the detailed route. Its repair and global route equalled
+R16's (the same congestion table, no overflow), and it planned 241 of 961
+candidate nets. When this record was written its detailed route had just
+begun; the change is not committed until it has routed and been judged.
