@@ -115,6 +115,18 @@ foreach name $names {
 }
 close $handle
 
+# PLANNED TRUNKS
+# The global route above keeps few planned segments on M7 (probe P12). Each gets its planned
+# path as guides before the detailed route, which leaves their global routes' tracks in the
+# spine's foot to the other nets.
+source $::env(FLOW_DIR)/bagworm_spec/trunks.tcl
+lassign [plan_spine_trunks {}] planned_trunks unplanned
+set handle [open $report_dir/route_trunks.txt w]
+puts $handle "planned [llength $planned_trunks] of [expr {[llength $planned_trunks] + [llength $unplanned]}]"
+puts $handle "planned: $planned_trunks"
+puts $handle "left to the global route: $unplanned"
+close $handle
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and no diode cell, so the check finds
 # nothing on the engine. Should a rule appear, jumpers repair it.
