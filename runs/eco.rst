@@ -310,8 +310,8 @@ own, shared with the ECO, and the route stage calls it after its global
 route, before the detailed route. Its repair and global route equalled
 R16's (the same congestion table, no overflow), and it planned 241 of 961
 candidate nets. Its detailed route converged faster than R16's: 14,550
-markers after the first pass (R16: 12,944), 27 after the seventh (R16: 135)
-and 5 from the 30th pass on (four shorts on M6 and one spacing marker on
+markers after the first pass (R16: 12,944), 27 after the seventh (R16: 136)
+and 5 from the 13th pass on (four shorts on M6 and one spacing marker on
 M4), with a peak of 32.8 GB against R16's 26.7. The change is committed
 with this record; when it was written the router was still in its 51st
 pass, and D3's timing and slew had not been read.
