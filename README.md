@@ -134,9 +134,12 @@ Open, in `signoff/pending` or below:
   failing ones run round engine 4 or up the spine's foot. The placement
   stage's repair had also split many planned nets with a `BUFx12f`, before
   the route stage makes them dont_touch. In trial E12, guides planned by
-  script kept every planned segment on M7, so the plan works; it belongs
-  in the route stage, before the global route, with repair kept off the
-  planned nets from placement on.
+  script kept every planned segment on M7, so the plan works. The route
+  stage now writes those guides after its global route (trial D3, from
+  R16's clock tree: 241 planned nets, 5 router markers from its 13th pass
+  on, against R16's 136 at its seventh; D3's timing and slew are not yet
+  read, `runs/eco.rst`). Repair is not yet kept off the planned nets from
+  placement on.
 - The incremental ECO: it works at P1's causes (misplaced hold buffers out,
   slow clock gates sized up, marker nets rerouted), takes every signal wire
   off before the detailed route, since the router stopped with DRT-1231 on
