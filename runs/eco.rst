@@ -312,6 +312,47 @@ R16's (the same congestion table, no overflow), and it planned 241 of 961
 candidate nets. Its detailed route converged faster than R16's: 14,550
 markers after the first pass (R16: 12,944), 27 after the seventh (R16: 136)
 and 5 from the 13th pass on (four shorts on M6 and one spacing marker on
-M4), with a peak of 32.8 GB against R16's 26.7. The change is committed
-with this record; when it was written the router was still in its 51st
-pass, and D3's timing and slew had not been read.
+M4), with a peak of 32.8 GB against R16's 26.7. It ended after 55 passes
+with 3 markers: two shorts on M6 against engines 1 and 6 on the planned
+segments ``spine_route193`` and ``spine_route541``, at ends that reach a
+station register beside an engine, and one M4 spacing marker against
+engine 4 (``net3033``).
+
+Read as the ECO reads a routed database (the committed ECO script run to
+its first edit: extraction, SS and FF in OpenROAD), against R16's routed
+database read the same way, which equalled R16's sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - D3
+   * - setup at SS
+     - -88.3 ps
+     - -82.0 ps (``router_cfg_wdata`` to ``u_station7.cfg_wdata_out[0]_reg``)
+   * - TNS at SS
+     - -4,048.9 ps
+     - -3,723.1 ps
+   * - hold
+     - -11.1 ps
+     - -4.3 ps
+   * - slew, load and fanout misses
+     - 69 (worst 871.8 ps)
+     - 44 (worst 500.6 ps)
+   * - detoured nets (wire over twice the pins' span, 50 um or more)
+     - 17
+     - 4
+   * - router markers
+     - 0
+     - 3
+
+The four nets still detoured are ``net3067`` and three band-to-gap
+segments between two of the placement stage's ``BUFx12f`` buffers
+(``net2208``, ``net2209``, ``net2211``), which touch no spine repeater, so
+the route stage does not plan them; the ECO does, through its detour list.
+Most of the other slew misses are the collector's 33-pin ``net3624``,
+planned segments whose third pin lies too far from both ends to be
+planned (``spine_repeater340/A``, 379.1 ps), and the clock gate
+``_50377_``'s net, which the ECO sizes up. D3 was not signed off and had no
+ECO after it; these are the flow's own figures, not sign-off's.

@@ -673,6 +673,18 @@ views.
      -
      -
      - E10 to E13: every net from its guides, and planned trunks
+   * - D3
+     - ``bagworm_spec``
+     - the route stage from R16's ``6_cts.odb`` (12 threads) with planned
+       trunks after its global route, in a scratch folder; read with the
+       ECO's extraction
+     - -82.0
+     - -3,723.1
+     - -4.3
+     - 0
+     - 3 router markers
+     -
+     - D3: the planned trunks in the route stage
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -136,9 +136,10 @@ Open, in `signoff/pending` or below:
   the route stage makes them dont_touch. In trial E12, guides planned by
   script kept every planned segment on M7, so the plan works. The route
   stage now writes those guides after its global route (trial D3, from
-  R16's clock tree: 241 planned nets, 5 router markers from its 13th pass
-  on, against R16's 136 at its seventh; D3's timing and slew are not yet
-  read, `runs/eco.rst`). Repair is not yet kept off the planned nets from
+  R16's clock tree: 241 planned nets, 3 router markers after 55 passes; on
+  the flow's own extraction setup -82.0 ps, hold -4.3 ps, 44 slew misses
+  and 4 detoured nets, against R16's -88.3 ps, -11.1 ps, 69 and 17;
+  not signed off, `runs/eco.rst`). Repair is not yet kept off the planned nets from
   placement on.
 - The incremental ECO: it works at P1's causes (misplaced hold buffers out,
   slow clock gates sized up, marker nets rerouted), takes every signal wire
