@@ -37,7 +37,7 @@ $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
-$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/final.tcl %/trunks.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
+$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/final.tcl %/trunks.tcl %/scan_hold.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -91,7 +91,7 @@ $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute $$($(1)_DIR)/5_place.odb
 # A level with a clock structure of its own (the top's trunk) has its own clock-tree script.
 $(1)_CTS_TCL := $$(firstword $$(wildcard flow/$(2)/cts.tcl) flow/cts.tcl)
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/stamps/place FORCE
-	@$(STAMP) $$@ $$< $$($(1)_CTS_TCL)
+	@$(STAMP) $$@ $$< $$($(1)_CTS_TCL) $$(wildcard flow/$(2)/scan_hold.tcl)
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/stamps/cts $$($(1)_DIR)/5_place.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_CTS_TCL) > $$($(1)_DIR)/logs/cts.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/cts.log; false)
 
@@ -104,7 +104,7 @@ $(1)-final: $$($(1)_DIR)/final/$(2).lef
 # The top repairs before its global route, so it has a route script of its own.
 $(1)_ROUTE_TCL := $$(firstword $$(wildcard flow/$(2)/route.tcl) flow/route.tcl)
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/stamps/cts FORCE
-	@$(STAMP) $$@ $$< $$($(1)_ROUTE_TCL) $$(wildcard flow/$(2)/trunks.tcl)
+	@$(STAMP) $$@ $$< $$($(1)_ROUTE_TCL) $$(wildcard flow/$(2)/trunks.tcl flow/$(2)/scan_hold.tcl)
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/6_cts.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_ROUTE_TCL) > $$($(1)_DIR)/logs/route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/route.log; false)
 

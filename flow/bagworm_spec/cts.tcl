@@ -323,11 +323,16 @@ foreach net [dict values $leaf_nets] {
       $iterm disconnect
       $iterm connect $reach_net
     }
+    # Only a buffer's net may feed the new buffer. In R16 the walk reached the output of the
+    # clock gate _50377_, an ICGx1, and hung clk_reach7 on it 95 um away: the gate's net rose
+    # at 350 ps and its registers were clocked 70 to 100 ps late, the late end of the skew and
+    # the launch of the worst setup paths.
     set candidates [list $net]
     set up $net
     while {[llength $candidates] < 4 && [is_repeater [[$up getFirstOutput] getInst]]} {
       set up [[[[$up getFirstOutput] getInst] findITerm A] getNet]
-      if {$up eq "NULL" || [$up getFirstOutput] eq "NULL" || [[[$up getFirstOutput] getInst] getName] in $trunk_names} {
+      if {$up eq "NULL" || [$up getFirstOutput] eq "NULL" || [[[$up getFirstOutput] getInst] getName] in $trunk_names
+          || ![is_repeater [[$up getFirstOutput] getInst]]} {
         break
       }
       lappend candidates $up
@@ -603,6 +608,8 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
 }
+source $::env(FLOW_DIR)/bagworm_spec/scan_hold.tcl
+set scan_hold [scan_hold_delays $scan_input_margin $scan_input_cell $scan_input_rounds]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set hold_buffers {}
 foreach inst [$block getInsts] {
@@ -657,6 +664,10 @@ puts $handle [format "%-32s %6d" "clock buffers beyond leaves" $reach_buffers]
 puts $handle [format "%-32s %6d" "scan hops behind the trunk" [llength $scan_hops]]
 puts $handle [format "%-32s %6d" "  with delay cells" [dict size $delayed_hops]]
 puts $handle [format "%-32s %6d" "  delay cells" $scan_delays]
+puts $handle [format "%-32s %6d" "scan inputs" [lindex $scan_hold 0]]
+puts $handle [format "%-32s %6d" "  under the scan hold margin" [lindex $scan_hold 1]]
+puts $handle [format "%-32s %6d" "  scan hold delay cells" [lindex $scan_hold 2]]
+puts $handle [format "%-32s %6d" "  still under the margin" [lindex $scan_hold 3]]
 set gate_delays 0
 dict for {group count} $delay_counts {
   if {$group in {band spine}} {

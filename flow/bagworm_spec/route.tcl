@@ -65,6 +65,8 @@ set hold_start [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set hold_start [$inst getName] 1
 }
+source $::env(FLOW_DIR)/bagworm_spec/scan_hold.tcl
+set scan_hold [scan_hold_delays $scan_input_margin $scan_input_cell $scan_input_rounds]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 
@@ -148,6 +150,9 @@ set handle [open $report_dir/route_summary.txt w]
 puts $handle [format "%-28s %d" port_buffers $port_buffers]
 puts $handle [format "%-28s %d" added_cells $added]
 puts $handle [format "%-28s %d" hold_buffers [llength $hold_buffers]]
+puts $handle [format "%-28s %d" scan_hold_inputs [lindex $scan_hold 1]]
+puts $handle [format "%-28s %d" scan_hold_cells [lindex $scan_hold 2]]
+puts $handle [format "%-28s %d" scan_hold_left [lindex $scan_hold 3]]
 puts $handle [format "%-28s %d" antenna_violations $antenna_violations]
 puts $handle [format "%-28s %d" router_markers $router_markers]
 close $handle

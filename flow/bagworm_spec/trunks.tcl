@@ -4,9 +4,15 @@
 # router does not keep to that plan (probe P12): most planned segments climb the spine on M2
 # and M3, and some run round engine 4 along the die's edge. Each planned segment, and each
 # other net of the same shape, therefore gets its path as guides for the detailed router: a
-# stack at each end and one M7 trunk, three gcells wide, over a column that no M7 strap covers.
-# A net qualifies when its two farthest pins lie at least 50 um apart in y and within 20 um in
-# x, and any other pin lies within 12 um in y of one of them, so that it joins that end's stack.
+# stack at each group of pins and one M7 trunk, three gcells wide, over a column that no M7
+# strap covers. A net qualifies when it has two to four pins, its two farthest pins lie at
+# least 50 um apart in y and within 20 um in x. Pins within 12 um in y of
+# each other form one group, so that a segment with a station register midway (trial D3:
+# spine_repeater340/A at 379 ps of slew) keeps that register on the trunk too.
+# Below M7 a stack keeps to the spine: in D3 two stacks that reached over an engine left M6
+# shorts against it (spine_route193 at engine 1, spine_route541 at engine 6). A stack's
+# lower layers span its pins' gcells and one more on each side that no engine covers; only
+# its M7 reaches over the engine to the trunk.
 proc gcell_index {lines value} {
   set index 0
   while {$index < [llength $lines] - 1 && [lindex $lines [expr {$index + 1}]] <= $value} {
@@ -30,7 +36,31 @@ proc m7_straps {} {
   }
   return [lsort -unique $straps]
 }
-proc plan_trunk {net straps} {
+proc engine_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+# Whether gcell column c between rows r0 and r1 meets an engine.
+proc over_engine {xs ys c r0 r1 engines} {
+  set x0 [lindex $xs $c]
+  set x1 [lindex $xs [expr {$c + 1}]]
+  set y0 [lindex $ys $r0]
+  set y1 [lindex $ys [expr {$r1 + 1}]]
+  foreach box $engines {
+    lassign $box ex0 ey0 ex1 ey1
+    if {$x0 < $ex1 && $x1 > $ex0 && $y0 < $ey1 && $y1 > $ey0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc plan_trunk {net straps engines} {
   set tech [ord::get_db_tech]
   set grid [[ord::get_db_block] getGCellGrid]
   set xs [$grid getGridX]
@@ -53,15 +83,12 @@ proc plan_trunk {net straps} {
   if {abs([lindex $lower 0] - [lindex $upper 0]) > 20000 || [lindex $upper 1] - [lindex $lower 1] < 50000} {
     return 0
   }
-  set lower_pins [list $lower]
-  set upper_pins [list $upper]
-  foreach pin [lrange $pins 1 end-1] {
-    if {[lindex $pin 1] - [lindex $lower 1] <= 12000} {
-      lappend lower_pins $pin
-    } elseif {[lindex $upper 1] - [lindex $pin 1] <= 12000} {
-      lappend upper_pins $pin
+  set groups [list [list $lower]]
+  foreach pin [lrange $pins 1 end] {
+    if {[lindex $pin 1] - [lindex [lindex $groups end end] 1] <= 12000} {
+      lset groups end [concat [lindex $groups end] [list $pin]]
     } else {
-      return 0
+      lappend groups [list $pin]
     }
   }
   # The trunk's columns: the three nearest the upper end that no strap comes within a track of.
@@ -69,6 +96,9 @@ proc plan_trunk {net straps} {
   set pitch [[$tech findLayer M7] getPitch]
   foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10} {
     set candidate [expr {[lindex $upper 2] - 1 + $step}]
+    if {$candidate < 1 || $candidate + 4 > [llength $xs] - 1} {
+      continue
+    }
     set x0 [lindex $xs $candidate]
     set x1 [lindex $xs [expr {$candidate + 3}]]
     set clear 1
@@ -86,60 +116,103 @@ proc plan_trunk {net straps} {
   if {$column < 0} {
     return 0
   }
+  set last_column [expr {[llength $xs] - 2}]
+  set last_row [expr {[llength $ys] - 2}]
+  foreach pin $pins {
+    if {[lindex $pin 2] < 1 || [lindex $pin 2] >= $last_column || [lindex $pin 3] < 1 || [lindex $pin 3] >= $last_row} {
+      return 0
+    }
+  }
   $net clearGuides
-  set layers {M1 M2 M3 M4 M5 M6 M7}
+  set layers {M1 M2 M3 M4 M5 M6}
+  set m7 [$tech findLayer M7]
   set boxes {}
-  foreach end [list $lower_pins $upper_pins] {
-    set c0 $column
-    set c1 [expr {$column + 2}]
-    set r0 [lindex $end 0 3]
+  foreach group $groups {
+    set p0 [lindex $group 0 2]
+    set p1 $p0
+    set r0 [lindex $group 0 3]
     set r1 $r0
-    foreach pin $end {
-      set c0 [expr {min($c0, [lindex $pin 2])}]
-      set c1 [expr {max($c1, [lindex $pin 2])}]
+    foreach pin $group {
+      set p0 [expr {min($p0, [lindex $pin 2])}]
+      set p1 [expr {max($p1, [lindex $pin 2])}]
       set r0 [expr {min($r0, [lindex $pin 3])}]
       set r1 [expr {max($r1, [lindex $pin 3])}]
     }
-    set box [odb::new_Rect [lindex $xs [expr {$c0 - 1}]] [lindex $ys [expr {$r0 - 1}]] \
-      [lindex $xs [expr {$c1 + 2}]] [lindex $ys [expr {$r1 + 2}]]]
+    set r0 [expr {$r0 - 1}]
+    set r1 [expr {$r1 + 1}]
+    set c0 [expr {min($column, $p0) - 1}]
+    set c1 [expr {max($column + 2, $p1) + 1}]
+    set box [odb::new_Rect [lindex $xs $c0] [lindex $ys $r0] [lindex $xs [expr {$c1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
     lappend boxes $box
-    for {set index 0} {$index < 7} {incr index} {
+    set guide [odb::dbGuide_create $net $m7 $m7 $box 0]
+    set l0 [expr {[over_engine $xs $ys [expr {$p0 - 1}] $r0 $r1 $engines] ? $p0 : $p0 - 1}]
+    set l1 [expr {[over_engine $xs $ys [expr {$p1 + 1}] $r0 $r1 $engines] ? $p1 : $p1 + 1}]
+    set stack [odb::new_Rect [lindex $xs $l0] [lindex $ys $r0] [lindex $xs [expr {$l1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
+    for {set index 0} {$index < [llength $layers]} {incr index} {
       set layer [$tech findLayer [lindex $layers $index]]
-      set via [$tech findLayer [lindex $layers [expr {min($index + 1, 6)}]]]
-      set guide [odb::dbGuide_create $net $layer $via $box 0]
+      set via [$tech findLayer [lindex {M2 M3 M4 M5 M6 M7} $index]]
+      set guide [odb::dbGuide_create $net $layer $via $stack 0]
       if {$index == 0} {
         $guide setIsConnectedToTerm 1
       }
     }
   }
   set trunk [odb::new_Rect [lindex $xs $column] [[lindex $boxes 0] yMin] [lindex $xs [expr {$column + 3}]] \
-    [[lindex $boxes 1] yMax]]
-  set m7 [$tech findLayer M7]
+    [[lindex $boxes end] yMax]]
   odb::dbGuide_create $net $m7 $m7 $trunk 0
   return 1
 }
 
-# Plans every qualifying net of a spine repeater and of the given extra nets; returns the
-# planned nets and those left to the global route.
+# Plans every qualifying net of a spine repeater, of the given extra nets and of the chains
+# of buffers that continue them, such as the segments that placement's repair split with a
+# buffer before the route stage made the planned nets dont_touch (D3: net2208, net2209,
+# net2211); returns the planned nets and the candidates left to the global route.
 proc plan_spine_trunks {extra} {
   set block [ord::get_db_block]
   set straps [m7_straps]
-  set candidates $extra
+  set engines [engine_boxes]
+  set candidates [dict create]
+  foreach name $extra {
+    dict set candidates $name 1
+  }
+  set front {}
   foreach inst [$block getInsts] {
     if {[string match spine_repeater* [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend candidates [$net getName]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $candidates [$net getName]]} {
+          dict set candidates [$net getName] 1
+          lappend front $net
         }
       }
     }
   }
+  # Through buffers, three steps up and down each chain.
+  for {set step 0} {$step < 3} {incr step} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"
+              && ![dict exists $candidates [$other_net getName]]} {
+            dict set candidates [$other_net getName] 1
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set front $next
+  }
   set planned {}
   set unplanned {}
-  foreach name [lsort -unique $candidates] {
+  foreach name [lsort [dict keys $candidates]] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [plan_trunk $net $straps]} {
+    if {$net ne "NULL" && [plan_trunk $net $straps $engines]} {
       lappend planned $name
     } else {
       lappend unplanned $name
