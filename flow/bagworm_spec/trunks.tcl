@@ -6,13 +6,18 @@
 # other net of the same shape, therefore gets its path as guides for the detailed router: a
 # stack at each group of pins and one M7 trunk, three gcells wide, over a column that no M7
 # strap covers. A net qualifies when it has two to four pins, its two farthest pins lie at
-# least 50 um apart in y and within 20 um in x. Pins within 12 um in y of
-# each other form one group, so that a segment with a station register midway (trial D3:
-# spine_repeater340/A at 379 ps of slew) keeps that register on the trunk too.
-# Below M7 a stack keeps to the spine: in D3 two stacks that reached over an engine left M6
-# shorts against it (spine_route193 at engine 1, spine_route541 at engine 6). A stack's
-# lower layers span its pins' gcells and one more on each side that no engine covers; only
-# its M7 reaches over the engine to the trunk.
+# least 50 um apart in y and within 20 um in x, and its pins form no more groups than
+# trunk_max_groups, pins within 12 um in y of each other making one group. With three
+# groups, a segment with a station register midway (D3: spine_repeater340/A at 379 ps of
+# slew) would keep that register on the trunk too; trial D4 planned those 168 segments as
+# well, and its router did not converge (below), so they are left to the global route.
+set trunk_max_groups 2
+# Below M7 a stack keeps off the engines: in D3 two stacks that reached over an engine left
+# M6 shorts against it (spine_route193 at engine 1, spine_route541 at engine 6). A stack's
+# M7 spans from its pins to the trunk and one gcell beyond; its lower layers span the same
+# columns out from the pins as far as no engine covers them. Trial D4 cut the lower layers
+# to the pins' gcells and one more, and its first router pass left 31,346 markers against
+# D3's 14,550, most of them shorts and via spacing on M6 and M7 in the narrow stacks.
 proc gcell_index {lines value} {
   set index 0
   while {$index < [llength $lines] - 1 && [lindex $lines [expr {$index + 1}]] <= $value} {
@@ -91,6 +96,9 @@ proc plan_trunk {net straps engines} {
       lappend groups [list $pin]
     }
   }
+  if {[llength $groups] > $::trunk_max_groups} {
+    return 0
+  }
   # The trunk's columns: the three nearest the upper end that no strap comes within a track of.
   set column -1
   set pitch [[$tech findLayer M7] getPitch]
@@ -145,8 +153,15 @@ proc plan_trunk {net straps engines} {
     set box [odb::new_Rect [lindex $xs $c0] [lindex $ys $r0] [lindex $xs [expr {$c1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
     lappend boxes $box
     set guide [odb::dbGuide_create $net $m7 $m7 $box 0]
-    set l0 [expr {[over_engine $xs $ys [expr {$p0 - 1}] $r0 $r1 $engines] ? $p0 : $p0 - 1}]
-    set l1 [expr {[over_engine $xs $ys [expr {$p1 + 1}] $r0 $r1 $engines] ? $p1 : $p1 + 1}]
+    # Below M7 the stack spans the M7 box's columns that no engine covers, out from the pins.
+    set l0 $p0
+    while {$l0 > $c0 && ![over_engine $xs $ys [expr {$l0 - 1}] $r0 $r1 $engines]} {
+      incr l0 -1
+    }
+    set l1 $p1
+    while {$l1 < $c1 && ![over_engine $xs $ys [expr {$l1 + 1}] $r0 $r1 $engines]} {
+      incr l1
+    }
     set stack [odb::new_Rect [lindex $xs $l0] [lindex $ys $r0] [lindex $xs [expr {$l1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
     for {set index 0} {$index < [llength $layers]} {incr index} {
       set layer [$tech findLayer [lindex $layers $index]]
