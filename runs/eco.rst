@@ -356,3 +356,55 @@ planned segments whose third pin lies too far from both ends to be
 planned (``spine_repeater340/A``, 379.1 ps), and the clock gate
 ``_50377_``'s net, which the ECO sizes up. D3 was not signed off and had no
 ECO after it; these are the flow's own figures, not sign-off's.
+
+D4 and D5: the route stage on the new clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both trials ran ``make top-route`` in a copy of R16's build on C14's
+``6_cts.odb`` (``runs/top_clock.rst``: the clock gate's reach buffer moved
+off its output, scan inputs with delay cells of their own), at the pinned
+12 threads.
+
+D4 (commit 80c9c62) also changed the trunk planner in three ways: pins
+within 12 um in y form a group, and up to four groups make one net, so that
+segments with a station register midway are planned; the stacks below M7
+span only their pins' gcells and one more on each side that no engine
+covers; and the buffer chains that continue a planned segment are
+candidates. Its repair before the global route found 139 scan inputs under
+the hold margin (145 delay cells) and 281 other hold endpoints (357 hold
+buffers); setup repair ended at -55.1 ps on the placement estimate
+(``_50376_/ENA``, the stream's ready input), as R16's did. The global route
+had no overflow after 46 extra rounds (18 min). The planner planned 409 of
+1,030 candidates. The detailed router did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router pass
+     - D3
+     - D4
+   * - first (0th)
+     - 14,550
+     - 31,346
+   * - second
+     - 2,142
+     - 16,675
+   * - third
+     - 1,587
+     - 7,373
+   * - fourth
+     - 194
+     - 5,030
+
+Its first pass left 3,983 shorts on M6 and 3,312 on M7, 2,859 via spacing
+markers on V6 and 2,693 end-of-line keep-out markers on M6, against D3's
+504, 269, 258 and 210. The narrow stacks leave each net only its pins'
+gcells to step from M7 down to its pins, and the 168 segments with a third
+group add stacks of their own. D4 was stopped 1 h 25 min into the stage,
+in its fifth pass; it wrote no database.
+
+D5 (commit e576a13) keeps D3's boxes and its rule of two groups, and takes
+out of each stack below M7 only the columns that an engine covers, which is
+where D3's two M6 shorts lay. It keeps the buffer chains: on D3's database
+the planner then plans 245 nets, D3's 241 and the four chains ``net2208`` to
+``net2211``.

@@ -685,6 +685,30 @@ views.
      - 3 router markers
      -
      - D3: the planned trunks in the route stage
+   * - C13, C14
+     - ``bagworm_spec``
+     - ``make top-cts`` on a copy of R16's build: reach buffers on buffer
+       nets only, scan inputs with delay cells of their own, at a 15 ps
+       (C13) and a 5 ps (C14) margin
+     - -5.6 (both)
+     -
+     - +2.4, +2.2
+     -
+     -
+     - 6,403 (C13), 6,091 (C14); hold buffers 11.7% and 7.2%
+     - The clock gate's reach buffer and scan hold (C13, C14)
+   * - D4
+     - ``bagworm_spec``
+     - the route stage on C14's clock tree with 409 planned segments and
+       stacks cut to their pins; stopped in its fifth router pass (5,030
+       markers after the fourth)
+     - -55.1 (repair, placement estimate)
+     -
+     -
+     - 0
+     -
+     -
+     - D4 and D5: the route stage on the new clock tree
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -371,6 +371,77 @@ The estimate cannot be taken while an incremental global route is open. The
 step was taken out again and the stage rerun, so hold after the route stage
 is left to the ECO, which now keeps the wires it does not touch.
 
+The clock gate's reach buffer and scan hold (C13, C14)
+------------------------------------------------------
+
+R16's sign-off put the late end of the skew (529.7 ps) and the launch of
+the worst setup paths at the router's configuration registers behind the
+clock gate ``_50377_``, an ``ICGx1`` whose output rose at 350 ps. A read of
+R16's ``6_cts.odb`` found why: the clock-tree stage's long-leaf step had
+hung the reach buffer ``clk_reach7`` on the gate's own output net, 95 um
+from the gate, since its walk up a leaf's buffer chain went on through the
+tree's root buffer to the net that the gate drives. Of the 20 reach buffers
+it was the only one on a gate's net::
+
+    clk_reach7 144234 31590 from _25568_ driver _50377_ ICGx1_ASAP7_75t_R 186192 84510 loads 3
+
+The placement estimate did not see the gate's slow edge, so the gate's
+group took only 3 delay buffers (mean 466.0 ps against a target of 474.8).
+
+Two changes went into the clock-tree stage (commit 80c9c62):
+
+- The walk stops at a net that no buffer drives, so a reach buffer hangs
+  on a buffer's net only. ``clk_reach7`` now hangs on ``clknet_0__25568_``
+  (28.9 ps from the leaf's output), and the gate's group takes 9 delay
+  buffers (mean 479.9 ps).
+- Scan inputs take their hold delay cells before the general hold repair
+  (``flow/bagworm_spec/scan_hold.tcl``). The kit's scan flops have one
+  output, so a scan input shares its net with the launching register's
+  functional loads, and the hold repair had put buffers at the driver, ahead
+  of both. In R16, ``router_cfg_wdata[0]_reg`` drove three hold buffers
+  (``hold10097``, ``hold5335``, ``hold5316``) ahead of its scan branch and
+  of its configuration path to station 7. Each scan input under the margin
+  now takes ``BUFx2_ASAP7_75t_R`` cells of its own, at its register, one a
+  round, until it meets the margin. The route stage does the same before
+  its hold repair.
+
+Both trials ran ``make top-cts`` on a copy of R16's build (the same
+``5_place.odb``), at the pinned 12 threads, about 14 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement estimate)
+     - R16
+     - C13 (margin 15 ps)
+     - C14 (margin 5 ps)
+   * - scan inputs under the margin, delay cells
+     - -
+     - 4,746, 7,901
+     - 1,913, 3,565
+   * - hold endpoints left to the repair, its buffers
+     - 2,804, 4,730
+     - 849, 1,874
+     - 849, 1,937
+   * - hold buffers, share of cell area
+     - 6.3%
+     - 11.7%
+     - 7.2%
+   * - core flops: min, max, spread
+     - 438.5, 503.9, 65.5 ps
+     - 453.6, 503.8, 50.2 ps
+     - 453.5, 504.1, 50.6 ps
+   * - worst setup, worst hold
+     - -5.5 ps, +3.3 ps
+     - -5.6 ps, +2.4 ps
+     - -5.6 ps, +2.2 ps
+
+C13's margin took the hold buffers over the specification's 10% of cell
+area, so the committed margin is the hold repair's own (5 ps); C13 was not
+routed. The worst setup path of both trials is the stream's ready input
+into the clock gate ``_50376_``'s enable, inside its 440 ps input budget, as in
+R16 (``cts_timing.txt``).
+
 Not checked
 -----------
 
