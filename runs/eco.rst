@@ -408,3 +408,63 @@ out of each stack below M7 only the columns that an engine covers, which is
 where D3's two M6 shorts lay. It keeps the buffer chains: on D3's database
 the planner then plans 245 nets, D3's 241 and the four chains ``net2208`` to
 ``net2211``.
+
+D5 ran from 17:08 to 19:50 (2 h 42 min). Its repair and global route
+equalled D4's (139 scan inputs with 145 delay cells, 357 hold buffers, no
+overflow), and it planned 245 of 1,030 candidates. The detailed router ran
+to its 62nd iteration, as D3's did: 13,588 markers after the first (D3: 14,550), 2,071
+after the second (D3: 2,142), and 4 at the end (D3: 3), with a peak of
+24.9 GB. All four are M6 shorts against an engine on planned segments:
+``spine_route193`` at engine 1 and ``spine_route541`` at engine 6 (both also
+in D3), ``spine_route194`` at engine 2 and ``spine_route285`` at engine 3's
+spine edge. The first three lie about 20 um inside the engine, where the
+segment's M7 trunk runs. The planner now leaves the columns over an engine
+out of every stack below M7, so that M6 should lie outside the net's
+planned guides; the guides as stored in D5's database were not read.
+Taking those columns out of the stacks did not remove the shorts.
+
+Read as D3 was, with the ECO's extraction (not sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - D3
+     - D5
+   * - setup at SS
+     - -88.3 ps
+     - -82.0 ps
+     - -46.2 ps (``router_cfg_wdata[22]_reg`` to
+       ``u_station3.cfg_wdata_out[22]_reg``)
+   * - TNS at SS
+     - -4,048.9 ps
+     - -3,723.1 ps
+     - -2,022.4 ps
+   * - hold
+     - -11.1 ps
+     - -4.3 ps
+     - +2.5 ps
+   * - slew, load and fanout misses
+     - 69 (worst 871.8 ps)
+     - 44 (worst 500.6 ps)
+     - 72 (worst 510.2 ps), 24 of them at spine repeaters
+   * - detoured nets
+     - 17
+     - 4
+     - 1 (``net3067``)
+   * - router markers
+     - 0
+     - 3
+     - 4
+
+D5's worst setup path carries no hold buffer: the configuration register's
+output goes through one inverter and a ``BUFx5`` to the four planned
+``BUFx4_ASAP7_75t_L`` repeaters, which take 76, 209, 211 and 159 ps on 34
+to 45 fF each. The launch clock reads 503.5 ps and the capture clock
+433.7 ps at SS; both lie on branches that part at the root, so most of that
+gap is the constraints' 5% derate on about 450 ps of clock each side, not
+the gate. The next causes to work at are therefore the planned repeaters'
+size and the derate on the long, separate branches. D5 was not signed off
+and had no ECO after it; the slew misses were not broken down further than
+above.

@@ -709,6 +709,18 @@ views.
      -
      -
      - D4 and D5: the route stage on the new clock tree
+   * - D5
+     - ``bagworm_spec``
+     - the route stage on C14's clock tree with 245 planned segments
+       (commit e576a13), in a copy of R16's build; read with the ECO's
+       extraction, not signed off
+     - -46.2
+     - -2,022.4
+     - +2.5
+     - 0
+     - 4 router markers
+     -
+     - D4 and D5: the route stage on the new clock tree
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
