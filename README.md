@@ -38,6 +38,18 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   -734.3 ps and 22 router markers on its own extraction, since the nets it
   touches near the spine's foot are rerouted round it (`runs/eco.rst`).
   The top therefore stays on its routed database.
+- After the release, the clock-tree and route stages were changed at the
+  causes of the configuration-write misses, and tried on a copy of R16's
+  build from its placement (trials C14 and D5, `runs/top_clock.rst`,
+  `runs/eco.rst`): a reach buffer that the tree had hung on the output of
+  the clock gate `_50377_` now hangs on a buffer's net, scan inputs take
+  hold delay cells of their own before the general hold repair, and the
+  route stage plans the spine's segments on M7 as guides. On the flow's own
+  extraction D5 reads setup -46.2 ps, hold +2.5 ps, 72 slew misses and one
+  detoured net (R16: -88.3 ps, -11.1 ps, 69 and 17), with 4 router markers,
+  all M6 shorts against engines on planned segments. D5 was not signed off
+  and is not the design of record; no build from an empty folder has run
+  with these stages.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -125,9 +137,15 @@ Open, in `signoff/pending` or below:
   writes to stations 3 and 7, slowed by hold buffers that serve a scan
   neighbour on the net that it shares with the functional path, and by a
   clock gate (`ICGx1`) that clocks the router's registers about 90 ps after
-  the stations.
+  the stations. The gate was late because the clock tree had hung a reach
+  buffer on its output 95 um away; with that and the hold buffers mended
+  (trial D5, above) the worst configuration write reads -46.2 ps on the
+  flow's extraction, through four planned `BUFx4` repeaters of 159 to
+  211 ps each and a 70 ps gap between launch and capture clocks that is
+  mostly the constraints' 5% derate on their separate branches.
 - Top hold, -11.1 ps at SS on 7 endpoints and -6.9 ps at FF on 10, with no
-  ECO after routing.
+  ECO after routing (trial D5: +2.5 ps on the flow's extraction, not
+  signed off).
 - Top slew, 69 pins, 33 of them on planned spine segments. Probe P12
   (`runs/eco.rst`) found that the route stage's global route keeps few
   planned segments on M7: most climb the spine on M2 and M3, and 13 of the
@@ -139,8 +157,13 @@ Open, in `signoff/pending` or below:
   R16's clock tree: 241 planned nets, 3 router markers after 55 passes; on
   the flow's own extraction setup -82.0 ps, hold -4.3 ps, 44 slew misses
   and 4 detoured nets, against R16's -88.3 ps, -11.1 ps, 69 and 17;
-  not signed off, `runs/eco.rst`). Repair is not yet kept off the planned nets from
-  placement on.
+  not signed off, `runs/eco.rst`). It also plans the buffer chains that
+  continue a planned segment and keeps its stacks below M7 off the engines
+  (trial D5: one detoured net, but 72 slew misses, 24 of them at spine
+  repeaters, and 4 M6 shorts against engines where the segments' trunks
+  run). Segments with a station register midway are not planned: trial D4
+  planned them too, and its router did not converge. Repair is not yet
+  kept off the planned nets from placement on.
 - The incremental ECO: it works at P1's causes (misplaced hold buffers out,
   slow clock gates sized up, marker nets rerouted), takes every signal wire
   off before the detailed route, since the router stopped with DRT-1231 on
@@ -152,7 +175,9 @@ Open, in `signoff/pending` or below:
   rerouted round it, and the hold repair put hold buffers back on the
   configuration nets that a scan input shares.
 - Skew over both levels, 127.3 ps against 100, from the router's registers
-  behind that clock gate to the stream's output registers. The engine's own
+  behind that clock gate to the stream's output registers. Trial C14 moved
+  the gate's reach buffer; the skew over both levels was not measured on
+  its route (D5). The engine's own
   spread over its flops and SRAM clock pins is 50.2 ps against the budget's
   40 ps, and the top drives each engine's `clk` pin with a
   `BUFx2_ASAP7_75t_SL` where the budget and the engine's constraints assume
