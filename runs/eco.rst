@@ -468,3 +468,9 @@ the gate. The next causes to work at are therefore the planned repeaters'
 size and the derate on the long, separate branches. D5 was not signed off
 and had no ECO after it; the slew misses were not broken down further than
 above.
+
+``runs/pictures/bagworm_spec_route_d5.png`` is D5's routed database as
+``flow/picture.tcl`` draws it (``PICTURE_STAGE=7_route``). At the die's
+scale the cells are thinner than a pixel, so it shows their placement
+density: about 90 to 100% in the spine's foot above the band, against 40
+to 60% up the spine and in the row gaps.
