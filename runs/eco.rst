@@ -469,6 +469,23 @@ size and the derate on the long, separate branches. D5 was not signed off
 and had no ECO after it; the slew misses were not broken down further than
 above.
 
+After the route, ``make top-final top_FINAL_SOURCE=7_route`` streamed D5 and
+wrote its views, and ``signoff run -j 12 signoff/bagworm_spec.toml --only
+timing,routing --out build/signoff/top_d5`` judged its timing (a partial
+run; the whole sign-off did not run on D5). It agrees with the flow's
+extraction above:
+
+- ``slack``: 29 of 30 items pass. Setup misses only in ``func`` at SS,
+  by 46.2 ps on 102 of 15,030 endpoints (R16: 88.3 ps on 141), the same
+  configuration write; setup at TT and FF and hold in both modes at all
+  three corners pass (worst hold +2.5 ps at FF, ``m_axis_tdata[40]_reg``
+  into the coarse FFT; R16: -11.1 ps at SS and -6.9 ps at FF).
+- ``electrical``: slew over 320 ps on 72 pins at SS, 37 at TT and 32 at FF
+  (R16: 69, 51 and 46), worst ``u_channelizer.u_bin_select.shift_line[0][0]_reg/D``
+  at 510.2 ps and ``spine_repeater381/A`` at 412.0 ps.
+- ``clocks``, ``corners``, ``parasitics``, ``sdc``, ``constrained`` and
+  ``exceptions`` pass.
+
 ``runs/pictures/bagworm_spec_route_d5.png`` is D5's routed database as
 ``flow/picture.tcl`` draws it (``PICTURE_STAGE=7_route``). At the die's
 scale the cells are thinner than a pixel, so it shows their placement

@@ -44,10 +44,13 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   `runs/eco.rst`): a reach buffer that the tree had hung on the output of
   the clock gate `_50377_` now hangs on a buffer's net, scan inputs take
   hold delay cells of their own before the general hold repair, and the
-  route stage plans the spine's segments on M7 as guides. On the flow's own
-  extraction D5 reads setup -46.2 ps, hold +2.5 ps, 72 slew misses and one
-  detoured net (R16: -88.3 ps, -11.1 ps, 69 and 17), with 4 router markers,
-  all M6 shorts against engines on planned segments. D5 was not signed off
+  route stage plans the spine's segments on M7 as guides. A partial
+  sign-off of D5 (`--only timing,routing`) reads setup -46.2 ps at SS on
+  102 endpoints (TT and FF pass), hold passing at every corner (worst
+  +2.5 ps at FF) and 72 slew misses at SS (R16: -88.3 ps on 141, -11.1 and
+  -6.9 ps, 69); the flow's own extraction gives the same setup and hold,
+  and one detoured net against R16's 17. D5's router left 4 markers, all
+  M6 shorts against engines on planned segments. D5 had no whole sign-off
   and is not the design of record; no build from an empty folder has run
   with these stages.
 
@@ -144,8 +147,8 @@ Open, in `signoff/pending` or below:
   211 ps each and a 70 ps gap between launch and capture clocks that is
   mostly the constraints' 5% derate on their separate branches.
 - Top hold, -11.1 ps at SS on 7 endpoints and -6.9 ps at FF on 10, with no
-  ECO after routing (trial D5: +2.5 ps on the flow's extraction, not
-  signed off).
+  ECO after routing (trial D5: passes at every corner in a partial
+  sign-off, worst +2.5 ps at FF).
 - Top slew, 69 pins, 33 of them on planned spine segments. Probe P12
   (`runs/eco.rst`) found that the route stage's global route keeps few
   planned segments on M7: most climb the spine on M2 and M3, and 13 of the
