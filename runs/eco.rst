@@ -418,10 +418,26 @@ after the second (D3: 2,142), and 4 at the end (D3: 3), with a peak of
 ``spine_route193`` at engine 1 and ``spine_route541`` at engine 6 (both also
 in D3), ``spine_route194`` at engine 2 and ``spine_route285`` at engine 3's
 spine edge. The first three lie about 20 um inside the engine, where the
-segment's M7 trunk runs. The planner now leaves the columns over an engine
-out of every stack below M7, so that M6 should lie outside the net's
-planned guides; the guides as stored in D5's database were not read.
-Taking those columns out of the stacks did not remove the shorts.
+segment's M7 trunk runs. Taking the columns over an engine out of the
+stacks did not remove them. The guides of ``spine_route193`` as D5's
+database stores them show why the planner's test did not bind there:
+
+- its pins are ``spine_repeater193/Y`` in the gap below engine 1 at the
+  trunk (164.3, 148.9 um), ``u_station1.smp_integ_out_reg/D`` in the spine
+  beside engine 1 (186.6, 155.1 um) and ``spine_repeater194/A`` in the next
+  gap (164.1, 265.0 um);
+- the first two lie within 12 um in y, so they form one group, and its
+  stack below M7 spans both pins' columns, x 164.16 to 187.53 um, over rows
+  from 148.2 to 156.18 um, which reach 4 um into engine 1's corner;
+- the M7 trunk runs at x 163.02 to 164.73 um;
+- the short, at x 164.60 to 165.23 um and y 162.24 um on M6, lies outside
+  every guide of the net.
+
+So a group that joins a pin at the trunk in a row gap with a station
+register beside the engine spans the engine's corner, and the router still
+steps onto M6 over the engine near the trunk. Giving each such pin a stack
+of its own, with the step into the spine kept to the row gap's rows, is the
+next change to try; it was not tried.
 
 Read as D3 was, with the ECO's extraction (not sign-off):
 
