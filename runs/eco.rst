@@ -501,6 +501,11 @@ extraction above:
   at 510.2 ps and ``spine_repeater381/A`` at 412.0 ps.
 - ``clocks``, ``corners``, ``parasitics``, ``sdc``, ``constrained`` and
   ``exceptions`` pass.
+- ``routing`` fails on the router's four M6 shorts (``rules/Short/M6``).
+
+Its verdict line::
+
+    SIGNOFF FAIL bagworm_spec (not signed off): 6 passed; failed: routing; open: slack, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
 ``runs/pictures/bagworm_spec_route_d5.png`` is D5's routed database as
 ``flow/picture.tcl`` draws it (``PICTURE_STAGE=7_route``). At the die's

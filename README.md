@@ -50,7 +50,8 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   +2.5 ps at FF) and 72 slew misses at SS (R16: -88.3 ps on 141, -11.1 and
   -6.9 ps, 69); the flow's own extraction gives the same setup and hold,
   and one detoured net against R16's 17. D5's router left 4 markers, all
-  M6 shorts against engines on planned segments. D5 had no whole sign-off
+  M6 shorts against engines on planned segments, and the partial run's
+  routing check fails on them (`SIGNOFF FAIL`). D5 had no whole sign-off
   and is not the design of record; no build from an empty folder has run
   with these stages.
 
