@@ -713,12 +713,13 @@ views.
      - ``bagworm_spec``
      - the route stage on C14's clock tree with 245 planned segments
        (commit e576a13), in a copy of R16's build; read with the ECO's
-       extraction, not signed off
-     - -46.2
-     - -2,022.4
-     - +2.5
+       extraction and by ``signoff run --only timing,routing`` (no whole
+       sign-off)
+     - -46.2 (sign-off, 102 endpoints)
+     - -2,022.4 (flow's extraction)
+     - +2.5 (sign-off, FF)
      - 0
-     - 4 router markers
+     - 4 router markers (M6 shorts; routing check fails)
      -
      - D4 and D5: the route stage on the new clock tree
 
