@@ -36,6 +36,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     -net_name output_buffer_net
   incr port_buffers
 }
+
+# STATION TAPS
+# Each station register beside an engine row gets a buffer in the nearest gap of its planned
+# segment (trunks.tcl), so that the segment's pins lie in the gaps alone.
+source $::env(FLOW_DIR)/bagworm_spec/trunks.tcl
+set station_taps [insert_station_taps $station_tap_cell]
+if {$station_taps == 0} {
+  error "no station tap inserted"
+}
 detailed_placement
 
 # PLANNED SPINE ROUTES
@@ -148,6 +157,7 @@ set router_markers [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 set handle [open $report_dir/route_summary.txt w]
 puts $handle [format "%-28s %d" port_buffers $port_buffers]
+puts $handle [format "%-28s %d" station_taps $station_taps]
 puts $handle [format "%-28s %d" added_cells $added]
 puts $handle [format "%-28s %d" hold_buffers [llength $hold_buffers]]
 puts $handle [format "%-28s %d" scan_hold_inputs [lindex $scan_hold 1]]

@@ -6,18 +6,27 @@
 # other net of the same shape, therefore gets its path as guides for the detailed router: a
 # stack at each group of pins and one M7 trunk, three gcells wide, over a column that no M7
 # strap covers. A net qualifies when it has two to four pins, its two farthest pins lie at
-# least 50 um apart in y and within 20 um in x, and its pins form no more groups than
+# least 50 um apart in y and within trunk_max_dx in x, and its pins form no more groups than
 # trunk_max_groups, pins within 12 um in y of each other making one group. With three
 # groups, a segment with a station register midway (D3: spine_repeater340/A at 379 ps of
 # slew) would keep that register on the trunk too; trial D4 planned those 168 segments as
 # well, and its router did not converge (below), so they are left to the global route.
 set trunk_max_groups 2
+# In D5, 85 segments from the band to the first gap had their ends 20 to 40 um apart in x and
+# were left to the global route, which ran spine_route326 on 128 um of M4 and 111 um of M7 for
+# 143 um between its pins (345 ps of slew at SS). Their stacks in the band's top rows span
+# that distance on the lower layers, and no engine lies there.
+set trunk_max_dx 40.0
 # Below M7 a stack keeps off the engines: in D3 two stacks that reached over an engine left
 # M6 shorts against it (spine_route193 at engine 1, spine_route541 at engine 6). A stack's
 # M7 spans from its pins to the trunk and one gcell beyond; its lower layers span the same
-# columns out from the pins as far as no engine covers them. Trial D4 cut the lower layers
-# to the pins' gcells and one more, and its first router pass left 31,346 markers against
-# D3's 14,550, most of them shorts and via spacing on M6 and M7 in the narrow stacks.
+# columns and rows less every gcell that an engine covers, the pins' own gcells kept. Trial D4
+# cut the lower layers to the pins' gcells and one more, and its first router pass left
+# 31,346 markers against D3's 14,550, most of them shorts and via spacing on M6 and M7 in the
+# narrow stacks. D5 took out only the columns outside its pins that met an engine, and kept
+# those between them: spine_route193's stack joined a repeater in the gap below engine 1 to a
+# station register 2.8 um above the engine's lower edge, over 4 um of the engine's corner, and
+# its router left an M6 short against the engine there.
 proc gcell_index {lines value} {
   set index 0
   while {$index < [llength $lines] - 1 && [lindex $lines [expr {$index + 1}]] <= $value} {
@@ -85,7 +94,7 @@ proc plan_trunk {net straps engines} {
   set pins [lsort -integer -index 1 $pins]
   set lower [lindex $pins 0]
   set upper [lindex $pins end]
-  if {abs([lindex $lower 0] - [lindex $upper 0]) > 20000 || [lindex $upper 1] - [lindex $lower 1] < 50000} {
+  if {abs([lindex $lower 0] - [lindex $upper 0]) > round($::trunk_max_dx * 1000) || [lindex $upper 1] - [lindex $lower 1] < 50000} {
     return 0
   }
   set groups [list [list $lower]]
@@ -153,22 +162,50 @@ proc plan_trunk {net straps engines} {
     set box [odb::new_Rect [lindex $xs $c0] [lindex $ys $r0] [lindex $xs [expr {$c1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
     lappend boxes $box
     set guide [odb::dbGuide_create $net $m7 $m7 $box 0]
-    # Below M7 the stack spans the M7 box's columns that no engine covers, out from the pins.
-    set l0 $p0
-    while {$l0 > $c0 && ![over_engine $xs $ys [expr {$l0 - 1}] $r0 $r1 $engines]} {
-      incr l0 -1
+    # Below M7 the stack spans the M7 box's gcells that no engine covers, and the pins' own.
+    # Rows with the same free columns make one guide.
+    set keep [dict create]
+    foreach pin $group {
+      dict set keep [lindex $pin 2],[lindex $pin 3] 1
     }
-    set l1 $p1
-    while {$l1 < $c1 && ![over_engine $xs $ys [expr {$l1 + 1}] $r0 $r1 $engines]} {
-      incr l1
+    set runs_by_row {}
+    for {set r $r0} {$r <= $r1} {incr r} {
+      set runs {}
+      set start -1
+      for {set c $c0} {$c <= $c1 + 1} {incr c} {
+        set free [expr {$c <= $c1 && ([dict exists $keep $c,$r] || ![over_engine $xs $ys $c $r $r $engines])}]
+        if {$free && $start < 0} {
+          set start $c
+        } elseif {!$free && $start >= 0} {
+          lappend runs [list $start [expr {$c - 1}]]
+          set start -1
+        }
+      }
+      lappend runs_by_row [list $r $runs]
     }
-    set stack [odb::new_Rect [lindex $xs $l0] [lindex $ys $r0] [lindex $xs [expr {$l1 + 1}]] [lindex $ys [expr {$r1 + 1}]]]
-    for {set index 0} {$index < [llength $layers]} {incr index} {
-      set layer [$tech findLayer [lindex $layers $index]]
-      set via [$tech findLayer [lindex {M2 M3 M4 M5 M6 M7} $index]]
-      set guide [odb::dbGuide_create $net $layer $via $stack 0]
-      if {$index == 0} {
-        $guide setIsConnectedToTerm 1
+    set stacks {}
+    set index 0
+    while {$index < [llength $runs_by_row]} {
+      lassign [lindex $runs_by_row $index] first runs
+      set last $first
+      while {$index + 1 < [llength $runs_by_row] && [lindex $runs_by_row [expr {$index + 1}] 1] eq $runs} {
+        incr index
+        set last [lindex $runs_by_row $index 0]
+      }
+      foreach run $runs {
+        lappend stacks [odb::new_Rect [lindex $xs [lindex $run 0]] [lindex $ys $first] \
+          [lindex $xs [expr {[lindex $run 1] + 1}]] [lindex $ys [expr {$last + 1}]]]
+      }
+      incr index
+    }
+    foreach stack $stacks {
+      for {set index 0} {$index < [llength $layers]} {incr index} {
+        set layer [$tech findLayer [lindex $layers $index]]
+        set via [$tech findLayer [lindex {M2 M3 M4 M5 M6 M7} $index]]
+        set guide [odb::dbGuide_create $net $layer $via $stack 0]
+        if {$index == 0} {
+          $guide setIsConnectedToTerm 1
+        }
       }
     }
   }
@@ -223,6 +260,12 @@ proc plan_spine_trunks {extra} {
     }
     set front $next
   }
+  # A tap's branch from the gap into the spine is no trunk.
+  foreach name [dict keys $candidates] {
+    if {[string match spine_tap_net* $name]} {
+      dict unset candidates $name
+    }
+  }
   set planned {}
   set unplanned {}
   foreach name [lsort [dict keys $candidates]] {
@@ -234,4 +277,88 @@ proc plan_spine_trunks {extra} {
     }
   }
   return [list $planned $unplanned]
+}
+
+# STATION TAPS
+# A planned segment runs from a repeater in one row gap to the next repeater in the gap above,
+# and feeds the station register beside the engine row between them. The register lies in
+# the spine, anywhere along the engine's height, so that segment has three pin groups, and
+# no planned M7 trunk can reach the register without a horizontal run over the engine, where
+# M6 is the engine's. D5 left 358 of its 694 repeaters' nets to the global route, which took
+# them up the spine on M2 and M3: all 69 of its repeaters' nets with more than 250 ps of slew
+# at their loads are among them. Each such register therefore gets a buffer of its own in the
+# gap that holds the segment's other pin nearest to it, beside that pin, so that the segment
+# keeps two groups in the gaps, and the short branch from the gap into the spine is left to
+# the global route and to repair. Returns the number of taps.
+set station_tap_cell BUFx4_ASAP7_75t_L
+proc insert_station_taps {cell} {
+  set block [ord::get_db_block]
+  set engines [engine_boxes]
+  set core [$block getCoreArea]
+  set taps 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spine_repeater* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    # The net's pins in gaps or the band, and its loads beside an engine.
+    set outside {}
+    set beside {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        error "no position for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set row {}
+      foreach box $engines {
+        if {$y >= [lindex $box 1] && $y <= [lindex $box 3]} {
+          set row $box
+          break
+        }
+      }
+      if {$row eq {}} {
+        lappend outside [list $x $y]
+      } elseif {![$iterm isOutputSignal] && ![string match spine_repeater* [$inst getName]]} {
+        lappend beside [list $iterm $x $y]
+      }
+    }
+    if {[llength $beside] == 0 || [llength $outside] == 0} {
+      continue
+    }
+    # Each register goes to the nearest pin outside the engine rows.
+    set by_pin [dict create]
+    foreach load $beside {
+      lassign $load iterm x y
+      set best {}
+      foreach pin $outside {
+        set distance [expr {abs([lindex $pin 1] - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $pin]
+        }
+      }
+      dict lappend by_pin [lindex $best 1] $iterm
+    }
+    dict for {pin iterms} $by_pin {
+      lassign $pin x y
+      set loads {}
+      foreach iterm $iterms {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
+        -buffer_name spine_tap -net_name spine_tap_net
+      incr taps
+    }
+  }
+  return $taps
 }
