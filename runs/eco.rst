@@ -512,3 +512,151 @@ Its verdict line::
 scale the cells are thinner than a pixel, so it shows their placement
 density: about 90 to 100% in the spine's foot above the band, against 40
 to 60% up the spine and in the row gaps.
+
+D6: station taps in the gaps, stacks clear of every engine gcell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D6 (commit 0eb6cd0) ran ``make top-route`` in a copy of D5's build, on
+C14's ``6_cts.odb``, at the pinned 12 threads. It changed the route stage
+at the two causes that D5's database showed.
+
+Slew. A script read every planned repeater's net on D5's final database
+with the flow's SS extraction: 694 nets, of which D5 had planned 245 (194
+of them on M7) and the global route had sent 142 more up M7. The other 358
+ran up the spine on M2 and M3, and all 69 nets with more than 250 ps of
+slew at a load were among them (``spine_route380``: 131 um on M2 and M3,
+412.0 ps at ``spine_repeater381/A``). Upsizing did not help: the same
+session, with ``spine_repeater380`` swapped from ``BUFx4`` to ``BUFx6f``,
+``BUFx8``, ``BUFx12f`` and ``BUFx16f``, read 412.0, 387.4, 377.5, 365.3 and
+360.4 ps, since the wire's resistance dominates. These nets were left to the
+global route because the station register that each segment feeds sits in
+the spine beside the engine row between its two repeaters, which gives the
+segment three pin groups; trial D4 planned such segments as they were, and
+its trunks reached the register only by a horizontal run over the engine,
+where M6 is the engine's.
+
+Shorts. D5's lower-layer stacks left out the columns outside a group's pins
+that met an engine, but kept those between its pins, so
+``spine_route193``'s stack covered 4 um of engine 1's corner.
+
+The route stage now:
+
+- gives each station register beside an engine row on a planned segment a
+  ``BUFx4`` of its own (``spine_tap``) in the gap that holds the segment's
+  nearest other pin, beside that pin (425 taps, placed by
+  ``detailed_placement``; in a trial session on C14's database the largest
+  move was 2.3 um). The segment's pins then lie in the gaps alone, and the
+  tap's branch into the spine is left to the global route and to repair;
+- builds each stack below M7 from the M7 box's gcells that no engine
+  covers, and the pins' own, one guide for each run of rows with the same
+  free columns;
+- plans segments whose ends lie up to 40 um apart in x (was 20): 85 band
+  to first-gap segments had been left to the global route, which ran
+  ``spine_route326`` on 128 um of M4 and 111 um of M7 for 143 um between
+  its pins (344.8 ps).
+
+On D5's routed database, with the taps inserted, the planner planned 491 of
+1,030 candidates (D5: 245), all 69 of the slow nets among them, and no
+guide below M7 overlapped an engine by more than one gcell's area.
+
+D6's repair before the global route found 139 scan inputs under the hold
+margin (145 delay cells) and 258 other hold endpoints (338 hold buffers).
+The global route had no overflow after 2 extra rounds (D5: 46). The
+detailed router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router pass
+     - D5
+     - D6
+   * - first (0th)
+     - 13,588
+     - 23,970
+   * - second
+     - 2,071
+     - 1,845
+   * - third
+     - 1,531
+     - 1,310
+   * - fourth
+     - 168
+     - 73
+   * - last
+     - 4 (62nd)
+     - 0 (8th)
+
+D6's first pass had more shorts and end-of-line keep-out markers on M5 to
+M7 than D5's (M5 eolKeepOut 3,207 against 259, M6 1,910 against 210, M7
+1,035 against 54), where the added trunks step down in the gaps; they were
+gone by the fourth pass. The detailed route took 1 h 10 min (D5: 2 h 20),
+with a peak of 23.4 GB; the whole stage ran from 21:14 to 22:38.
+
+``make top-final top_FINAL_SOURCE=7_route`` streamed D6 and wrote its
+views, and ``signoff run -j 12 signoff/bagworm_spec.toml --only
+timing,routing --out build/signoff/top_d6`` judged it (a partial run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16 (whole sign-off)
+     - D5 (partial)
+     - D6 (partial)
+   * - setup at SS, func
+     - -88.3 ps, 141 endpoints
+     - -46.2 ps, 102 endpoints
+     - -20.9 ps, 17 endpoints
+   * - hold, worst corner
+     - -11.1 ps at SS
+     - +2.5 ps at FF
+     - -0.9 ps at FF, 2 endpoints
+   * - slew over 320 ps at SS
+     - 69 pins
+     - 72 pins
+     - 17 pins
+   * - router markers
+     - 0
+     - 4
+     - 0
+
+- ``slack``: setup misses at SS in ``func`` only, by 20.9 ps
+  (``router_cfg_wdata[6]_reg`` to ``u_station7.cfg_wdata_out[6]_reg``,
+  2 endpoints), 11.4 ps (``u_station2.rdo_valid_out_reg`` into the
+  collector's entries, 13 endpoints), 8.9 ps (a configuration write to
+  station 3) and 3.2 ps (``u_station3.rdo_valid_out_reg`` to the clock gate
+  ``_50373_``). Hold misses at FF by 0.9 ps
+  (``u_channelizer.u_bin_select.staging[5][0]_reg`` to ``staging[4][0]``)
+  and by 0.04 ps (a scan input of the coarse FFT's commutator). Setup at
+  TT (+138.2 ps) and FF (+184.7 ps), shift mode, and hold at SS and TT pass.
+- ``electrical``: all 17 slew misses are loads of one net, ``net3624``
+  (``place3624``, a ``BUFx5``, driving 32 loads of the collector), worst
+  345.5 ps at SS, 335.3 ps at TT and 341.2 ps at FF.
+- ``routing`` passes; ``clocks``, ``corners``, ``parasitics``, ``sdc``,
+  ``constrained`` and ``exceptions`` pass.
+
+Its verdict line::
+
+    SIGNOFF PARTIAL bagworm_spec (not signed off): 7 passed; open: slack, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+The worst configuration path shows a weakness of the tap rule: the rule
+taps every load beside an engine that is not a repeater, and on the
+segment from the band's inverter ``_35123_`` it tapped ``place2857``, a
+buffer that placement's repair had put on the way to the first repeater.
+That path now runs through ``spine_tap10434`` in the band and
+``place2857`` before ``spine_repeater729`` (240 ps from the register's
+output to the first repeater's input); the four planned repeaters then
+take 60, 76, 69 and 61 ps, against D5's 76, 209, 211 and 159. The launch
+clock reads 470.0 ps and the capture clock 415.7 ps. Restricting the taps
+to the station registers is the next change; it has not been run.
+
+``runs/pictures/bagworm_spec_route_d6.png`` is D6's routed database as
+``flow/picture.tcl`` draws it (``PICTURE_STAGE=7_route``).
+
+D5's outputs were also read by ``make own-checks OWN_CHECKS="flat_timing
+clock_skew" OWN_SIMULATIONS=0 FLAT_SESSIONS=1`` against the release's
+engine: flat setup -46.2 ps at SS; flat hold -4.1 ps at FF in ``func``
+and -3.6 ps in ``shift`` (the top alone read +2.5 ps); skew over both
+levels 123.8 ps at SS (limit 100) between ``u_engine3/u_pp0.u_macro/clk``
+(late, 524.3 ps) and ``m_axis_tdata[35]_reg/CLK`` (early, 451.0 ps), with
+a spread of 73.3 ps. Both checks fail on D5. They have not run on D6.

@@ -722,6 +722,19 @@ views.
      - 4 router markers (M6 shorts; routing check fails)
      -
      - D4 and D5: the route stage on the new clock tree
+   * - D6
+     - ``bagworm_spec``
+     - the route stage with station taps and stacks clear of the engines,
+       491 planned segments (commit 0eb6cd0), in a copy of D5's build on
+       C14's clock tree; read by ``signoff run --only timing,routing`` (no
+       whole sign-off)
+     - -20.9 (sign-off, 17 endpoints)
+     - -114.8 (sign-off)
+     - -0.9 (sign-off, FF, 2 endpoints)
+     - 0
+     - 0 router markers; 17 slew misses, all on ``net3624``
+     -
+     - D6: station taps in the gaps, stacks clear of every engine gcell
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
