@@ -660,3 +660,51 @@ and -3.6 ps in ``shift`` (the top alone read +2.5 ps); skew over both
 levels 123.8 ps at SS (limit 100) between ``u_engine3/u_pp0.u_macro/clk``
 (late, 524.3 ps) and ``m_axis_tdata[35]_reg/CLK`` (early, 451.0 ps), with
 a spread of 73.3 ps. Both checks fail on D5. They have not run on D6.
+
+E14 to E16: routing only the touched nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed ECO takes every signal wire off before its detailed route
+(E12), which costs the route stage's time and reroutes the nets that it
+touched round the spine's foot. These trials tried an ECO that routes only
+the nets it touches. Before the route, every other routed net was held: its
+wire was copied to the net's global wire, its shapes became special wires
+(read from the wire with ``odb::dbWirePathItr``), its guides were saved and
+cleared, and the net was marked special, so that the router takes it as
+fixed. Afterwards each held net got its wire and guides back. On D6's
+routed database, holding every routed net but one and releasing them took
+23 s, and all 396,018 guides came back. The trials also inserted station taps in the
+ECO where a database had none. They ran ``flow/bagworm_spec/eco.tcl`` with
+those changes by hand (not committed) at 12 threads.
+
+E14, on a copy of D5's build. The ECO's extraction read setup -46.2 ps,
+hold +2.5 ps, 72 electrical misses and 4 router markers, as D5's partial
+sign-off did. It inserted 425 taps, took out 21 misplaced hold buffers,
+inserted 72 buffers in 64 nets for slew and resized 50 cells (repair's own
+estimate: -60.8 to -8.8 ps), and legalization moved a cell at most
+16.1 um. With 41,487 nets held, the router's first pass took 16.5 min
+(15 GB) and left 1,465 markers, and it had 129 after 13 passes when D6's
+result made it moot; it was stopped.
+
+E15, on a copy of D6's build. Its extraction read setup -20.9 ps, hold
+-0.9 ps and 17 electrical misses, as D6's partial sign-off did, and no
+marker. It inserted no tap, took out 1 hold buffer, inserted 69 buffers in
+56 nets for slew and 84 hold buffers, and resized 12 cells (repair's
+estimate: +10.3 ps); the largest move was 8.6 um. With 42,294 nets held,
+the router routed 333 nets: 723 markers after the first pass (5 min), then
+38, 23, 8, 8 and 6, and still 6 after the tenth pass, at one to two minutes
+a pass. It was stopped.
+
+E16 repeated E15 with a pass limit of 12 and further rounds in which the
+held nets named by a marker would be routed too. Its first round matched
+E15 and ended with 6 markers: five shorts on M2 and M6 between new nets and
+held nets, and one on M6 between ``net11504`` and engine 4's west edge.
+OpenROAD then stopped with signal 11 at the end of ``detailed_route``,
+before its second round. A test session on D5's database, with four nets
+routed, the rest held and one router pass, stopped the same way, also with
+the held wires left out of the global wire. So this OpenROAD build's
+detailed router cannot finish with signal nets marked special. No
+database came out of E15 or E16. The changes were not committed; the ECO
+stage stays as E12 left it. Routing the touched nets in a separate
+session, from a DEF in which the held nets are special, and copying their
+wires back is the next step; it has not been tried.

@@ -735,6 +735,19 @@ views.
      - 0 router markers; 17 slew misses, all on ``net3624``
      -
      - D6: station taps in the gaps, stacks clear of every engine gcell
+   * - E14 to E16
+     - ``bagworm_spec``
+     - the ECO with station taps and only the touched nets routed, the rest
+       held as special nets, on copies of D5's (E14) and D6's (E15, E16)
+       builds; not committed. E14 and E15 stopped in their router; E16
+       stopped with signal 11 at the end of the router's first round
+     - -20.9 (E15 and E16, before)
+     -
+     - -0.9 (E15 and E16, before)
+     -
+     - E15: 6 markers after ten passes; no database
+     -
+     - E14 to E16: routing only the touched nets
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -52,8 +52,18 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   and one detoured net against R16's 17. D5's router left 4 markers, all
   M6 shorts against engines on planned segments, and the partial run's
   routing check fails on them (`SIGNOFF FAIL`). D5 had no whole sign-off
-  and is not the design of record; no build from an empty folder has run
-  with these stages.
+  and is not the design of record.
+- Trial D6 (`runs/eco.rst`) then gave each station register on a planned
+  segment a tap buffer in the row gap, so that every segment's pins lie in
+  the gaps, and kept the stacks below M7 off every engine gcell. The route
+  stage planned 491 segments (D5: 245) and its router ended with no marker
+  after 8 passes (1 h 10 min). A partial sign-off (`--only
+  timing,routing`) reads setup -20.9 ps at SS on 17 endpoints (TT and FF
+  pass), hold -0.9 ps at FF on 2 endpoints, 17 slew misses, all loads of
+  one collector net, and routing passing; the project's flat timing and
+  skew checks on D6 read the same setup and hold, and 122.2 ps of skew
+  over both levels. No build from an empty folder has run with these stages, and R16 stays the
+  design of record.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -135,57 +145,41 @@ Closed in this state:
 
 Open, in `signoff/pending` or below:
 
-- Top setup, -88.3 ps at SS on 141 endpoints. Probe P1 found the causes
-  (`runs/top_route.rst`): the collector's entry select, whose high-fanout
-  nets the route stage priced on placement parasitics; and configuration
-  writes to stations 3 and 7, slowed by hold buffers that serve a scan
-  neighbour on the net that it shares with the functional path, and by a
-  clock gate (`ICGx1`) that clocks the router's registers about 90 ps after
-  the stations. The gate was late because the clock tree had hung a reach
-  buffer on its output 95 um away; with that and the hold buffers mended
-  (trial D5, above) the worst configuration write reads -46.2 ps on the
-  flow's extraction, through four planned `BUFx4` repeaters of 159 to
-  211 ps each and a 70 ps gap between launch and capture clocks that is
-  mostly the constraints' 5% derate on their separate branches.
-- Top hold, -11.1 ps at SS on 7 endpoints and -6.9 ps at FF on 10, with no
-  ECO after routing (trial D5: passes at every corner in a partial
-  sign-off, worst +2.5 ps at FF).
-- Top slew, 69 pins, 33 of them on planned spine segments. Probe P12
-  (`runs/eco.rst`) found that the route stage's global route keeps few
-  planned segments on M7: most climb the spine on M2 and M3, and 13 of the
-  failing ones run round engine 4 or up the spine's foot. The placement
-  stage's repair had also split many planned nets with a `BUFx12f`, before
-  the route stage makes them dont_touch. In trial E12, guides planned by
-  script kept every planned segment on M7, so the plan works. The route
-  stage now writes those guides after its global route (trial D3, from
-  R16's clock tree: 241 planned nets, 3 router markers after 55 passes; on
-  the flow's own extraction setup -82.0 ps, hold -4.3 ps, 44 slew misses
-  and 4 detoured nets, against R16's -88.3 ps, -11.1 ps, 69 and 17;
-  not signed off, `runs/eco.rst`). It also plans the buffer chains that
-  continue a planned segment and keeps its stacks below M7 off the engines
-  (trial D5: one detoured net, but 72 slew misses, 24 of them at spine
-  repeaters, and 4 M6 shorts against engines where the segments' trunks
-  run). Segments with a station register midway are not planned: trial D4
-  planned them too, and its router did not converge. Repair is not yet
-  kept off the planned nets from placement on.
-- The incremental ECO: it works at P1's causes (misplaced hold buffers out,
-  slow clock gates sized up, marker nets rerouted), takes every signal wire
-  off before the detailed route, since the router stopped with DRT-1231 on
-  kept wires in every earlier trial, and plans the spine's segments on M7
-  as guides. Trial E12 routed to the end with 22 markers, 20 of them in
-  the spine's foot against the edges of engines 0 and 4 on nets that it
-  touched, where its global route left 15 overflows on M6, and
-  setup read -734.3 ps: the nets that it touched near the spine's foot were
-  rerouted round it, and the hold repair put hold buffers back on the
-  configuration nets that a scan input shares.
-- Skew over both levels, 127.3 ps against 100, from the router's registers
-  behind that clock gate to the stream's output registers. Trial C14 moved
-  the gate's reach buffer; the skew over both levels was not measured on
-  its route (D5). The engine's own
-  spread over its flops and SRAM clock pins is 50.2 ps against the budget's
-  40 ps, and the top drives each engine's `clk` pin with a
-  `BUFx2_ASAP7_75t_SL` where the budget and the engine's constraints assume
-  `BUFx2_ASAP7_75t_R` (`runs/handoff/budgets`).
+- Top setup, -88.3 ps at SS on 141 endpoints (R16). Probe P1 found the
+  causes (`runs/top_route.rst`): the collector's entry select, priced on
+  placement parasitics, and configuration writes to stations 3 and 7,
+  slowed by hold buffers on a net that a scan input shares and by a clock
+  gate that the tree had hung a reach buffer on. Trials C14 and D5 mended
+  the gate and the hold buffers (-46.2 ps); D5's database then showed that
+  the slow planned segments were the 358 that the global route had sent up
+  the spine on M2 and M3, since each had a station register midway. Trial
+  D6 taps those registers from the gaps and plans the segments on M7:
+  -20.9 ps on 17 endpoints (configuration writes to stations 3 and 7, and
+  the collector's entry select from station 2), not yet with an ECO after
+  it. D6's tap rule also tapped a placement buffer on one configuration
+  segment, which lengthens the worst path; taps should serve the station
+  registers alone (not run).
+- Top hold, -11.1 ps at SS and -6.9 ps at FF (R16); D6: -0.9 ps at FF on 2
+  endpoints, with no ECO after routing.
+- Top slew, 69 pins (R16); D6: 17 pins, all loads of one 32-load collector
+  net (`net3624`), up to 345.5 ps.
+- The incremental ECO. The committed stage takes every signal wire off
+  before its detailed route (trial E12: 22 markers, setup -734.3 ps, since
+  the nets that it touched near the spine's foot were rerouted round it).
+  Trials E14 to E16 routed only the touched nets and held the others as
+  special nets: on D6 the router routed 333 nets to 6 markers in ten
+  passes, but this OpenROAD build stops with signal 11 at the end of
+  `detailed_route` whenever signal nets are marked special, so no database
+  came out and the change was not committed (`runs/eco.rst`).
+- Skew over both levels, 127.3 ps against 100 (R16); D5 123.8 ps, D6
+  122.2 ps. Nearly every top flop arrives between 420 and 470 ps at SS
+  (D6), and the engines' SRAM clock pins up to 524 ps: the engine's own
+  spread over its flops and SRAM clock pins is 50.2 ps against the
+  budget's 40 ps, and the constraints' 5% derate on both sides adds about
+  50 ps more. Meeting 100 ps needs the engine's SRAM clock pins balanced to
+  its flops, which means a new engine build. The top also drives each
+  engine's `clk` pin with a `BUFx2_ASAP7_75t_SL` where the budget and the
+  engine's constraints assume `BUFx2_ASAP7_75t_R` (`runs/handoff/budgets`).
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
 
