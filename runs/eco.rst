@@ -708,3 +708,37 @@ database came out of E15 or E16. The changes were not committed; the ECO
 stage stays as E12 left it. Routing the touched nets in a separate
 session, from a DEF in which the held nets are special, and copying their
 wires back is the next step; it has not been tried.
+
+E17: threshold-voltage swaps on D6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D6's remaining setup misses are small, so E17 tried an ECO that only swaps
+cells between the kit's threshold-voltage flavours, which share their
+layout and pins: no cell moves, no wire changes, and the extracted
+parasitics stay valid. The script, committed as
+``flow/bagworm_spec/eco_vt.tcl`` (``make top-eco
+top_ECO_SCRIPT=flow/bagworm_spec/eco_vt.tcl``), extracts the routed
+database as the ECO stage does, runs ``repair_timing -setup -sequence
+vt_swap -skip_last_gasp``, checks that no cell moved or changed its
+footprint, and saves ``8_eco.odb``. It ran by hand on a copy of D6's build
+at 12 threads; ``flow/bagworm_spec/final.tcl`` and ``flow/abstract.tcl``
+then streamed it and wrote its views, and ``signoff run --only
+timing,routing`` judged it from a separate checkout whose ``build`` pointed
+at that copy.
+
+Four tries were needed:
+
+- The first stopped with signal 11 in the first swap: ``dbInst::swapMaster``
+  calls the global router's callback, which crashes unless an incremental
+  global route has been started.
+- The second started one. Its repair resized 9 cells (8 swaps and one
+  size-up from ``repair_timing``'s last-gasp phase, which later tries skip),
+  and a loop that then tried slower flavours on the two hold paths stopped
+  the session with signal 6 in ``get_property`` of a path end. That loop was
+  dropped: hold is not repaired by this script.
+- The third (E17a) ended the incremental global route after the swaps. Its
+  repair took setup from -20.9 to +11.3 ps on the flow's extraction with 13
+  swaps, but its partial sign-off failed ``routing`` and ``parasitics``:
+  27 nets open, the nets of the swapped cells, since ending the incremental
+  global route took their wires off.
+- The fourth (E17b) does not end it.
