@@ -650,6 +650,19 @@ take 60, 76, 69 and 61 ps, against D5's 76, 209, 211 and 159. The launch
 clock reads 470.0 ps and the capture clock 415.7 ps. Restricting the taps
 to the station registers is the next change; it has not been run.
 
+The whole sign-off then ran on the same outputs, ``signoff run -j 8
+signoff/bagworm_spec.toml --out build/signoff/top_d6_full`` (00:17 to
+01:45, drc 5,585 s), against the release's engine run. Its figures equal
+the partial run's. 27 checks pass, among them ``drc`` (the deck's 390
+windows), ``lvs``, ``ir``, ``equiv``, ``gatesim``, ``bench``,
+``coverage``, ``mutants``, ``routing``, ``levels`` and ``goals``;
+``slack`` and ``electrical`` stay open as above; ``frozen``, ``antenna``,
+``rebuilt`` and ``faults`` do not apply; ``record`` fails because its
+setup figure differs from the one recorded for R16 (-88.3 ps), as a trial's
+does. Its verdict line::
+
+    SIGNOFF FAIL bagworm_spec (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 ``runs/pictures/bagworm_spec_route_d6.png`` is D6's routed database as
 ``flow/picture.tcl`` draws it (``PICTURE_STAGE=7_route``).
 
@@ -714,13 +727,12 @@ E17: threshold-voltage swaps on D6
 
 D6's remaining setup misses are small, so E17 tried an ECO that only swaps
 cells between the kit's threshold-voltage flavours, which share their
-layout and pins: no cell moves, no wire changes, and the extracted
-parasitics stay valid. The script, committed as
-``flow/bagworm_spec/eco_vt.tcl`` (``make top-eco
-top_ECO_SCRIPT=flow/bagworm_spec/eco_vt.tcl``), extracts the routed
-database as the ECO stage does, runs ``repair_timing -setup -sequence
-vt_swap -skip_last_gasp``, checks that no cell moved or changed its
-footprint, and saves ``8_eco.odb``. It ran by hand on a copy of D6's build
+layout and pins, so that no cell moves and no wire should change. The
+script (committed in 1442c67 as ``flow/bagworm_spec/eco_vt.tcl`` and taken
+out again after E17b, below) extracts the routed database as the ECO stage
+does, runs ``repair_timing -setup -sequence vt_swap -skip_last_gasp``,
+checks that no cell moved or changed its footprint, and saves
+``8_eco.odb``. It ran by hand on a copy of D6's build
 at 12 threads; ``flow/bagworm_spec/final.tcl`` and ``flow/abstract.tcl``
 then streamed it and wrote its views, and ``signoff run --only
 timing,routing`` judged it from a separate checkout whose ``build`` pointed
@@ -741,4 +753,23 @@ Four tries were needed:
   swaps, but its partial sign-off failed ``routing`` and ``parasitics``:
   27 nets open, the nets of the swapped cells, since ending the incremental
   global route took their wires off.
-- The fourth (E17b) does not end it.
+- The fourth (E17b) does not end it. It swapped the same 13 cells
+  (``router_cfg_wdata[6]_reg``, ``spine_repeater729`` and ``732``,
+  ``spine_tap10434`` and ``10647``, ``place2857``, ``place2469``,
+  ``place2470``, ``fanout10837``, ``fanout10841``, ``_35117_``,
+  ``_35118_`` and ``_35656_``, each to its ``_SL`` flavour) with the same
+  figures, and its partial sign-off failed the same way: the same 27 nets
+  open (``gain_wdata[6]``: ``router_cfg_wdata[6]_reg/D`` on V1 does not
+  reach ``_34954_/Y``), ``parasitics`` failing on them, and hold reading
+  -25.3 ps at FF with those nets unannotated (D6: -0.9 ps).
+
+So swapping a cell's master on the routed database leaves the wires of its
+nets open at sign-off in this OpenROAD build, with or without ending the
+incremental global route; D6's own swaps, made before the global route,
+left none. The script's guard checks positions and footprints only, and
+its after-report read +11.3 ps because the swapped nets kept the
+parasitics extracted before the swaps, so neither saw the opens; an ECO
+needs an open-net check after its edits. The script was taken out of the
+flow, since it breaks the layout. Re-extracting the swapped nets and
+checking their connectivity after the swaps, or reconnecting their wires,
+is the next step; it has not been tried.

@@ -748,6 +748,27 @@ views.
      - E15: 6 markers after ten passes; no database
      -
      - E14 to E16: routing only the touched nets
+   * - D6 (whole)
+     - ``bagworm_spec``
+     - ``signoff run`` of D6's outputs, whole, against the release's engine
+     - -20.9 (17 endpoints)
+     - -114.8
+     - -0.9 (FF, 2 endpoints)
+     - 0
+     - drc, lvs, ir and 24 more pass; slack and electrical open; record fails
+     -
+     - D6: station taps in the gaps, stacks clear of every engine gcell
+   * - E17
+     - ``bagworm_spec``
+     - threshold-voltage swaps only on a copy of D6's build, four tries (E17a,
+       E17b: 13 swaps); partial sign-off
+     - +11.6 (sign-off, with 27 nets open)
+     -
+     - -25.3 (sign-off, FF)
+     -
+     - routing and parasitics fail: 27 open nets of the swapped cells
+     -
+     - E17: threshold-voltage swaps on D6
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
