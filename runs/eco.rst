@@ -728,8 +728,8 @@ E17: threshold-voltage swaps on D6
 D6's remaining setup misses are small, so E17 tried an ECO that only swaps
 cells between the kit's threshold-voltage flavours, which share their
 layout and pins, so that no cell moves and no wire should change. The
-script (committed in 1442c67 as ``flow/bagworm_spec/eco_vt.tcl`` and taken
-out again after E17b, below) extracts the routed database as the ECO stage
+script (committed in 1442c67 as ``flow/bagworm_spec/eco_vt.tcl``, taken
+out again after E17b and put back with E17c's fix, below) extracts the routed database as the ECO stage
 does, runs ``repair_timing -setup -sequence vt_swap -skip_last_gasp``,
 checks that no cell moved or changed its footprint, and saves
 ``8_eco.odb``. It ran by hand on a copy of D6's build
@@ -770,6 +770,29 @@ left none. The script's guard checks positions and footprints only, and
 its after-report read +11.3 ps because the swapped nets kept the
 parasitics extracted before the swaps, so neither saw the opens; an ECO
 needs an open-net check after its edits. The script was taken out of the
-flow, since it breaks the layout. Re-extracting the swapped nets and
+flow, since it broke the layout. Re-extracting the swapped nets and
 checking their connectivity after the swaps, or reconnecting their wires,
-is the next step; it has not been tried.
+was the next step.
+
+E17c copies every signal wire aside before the swaps (as the ECO's
+extraction does) and gives each net that lost its wire the copy back
+afterwards. Its report names the 27 nets whose wires it restored (among
+them ``gain_wdata[6]``, ``spine_route729``, ``spine_route731`` and
+``spine_route732``), and the same 13 swaps gave the same figures on the
+flow's extraction. Its partial sign-off (``--only timing,routing``):
+
+- ``routing`` and ``parasitics`` pass;
+- setup passes at every corner: +11.3 ps at SS, +138.2 ps at TT,
+  +184.7 ps at FF;
+- hold misses at FF by 0.9 ps on D6's 2 endpoints (the script does not
+  repair hold); SS +6.7 ps and TT +4.1 ps pass;
+- the same 17 slew misses on ``net3624``.
+
+Its verdict line::
+
+    SIGNOFF PARTIAL bagworm_spec (not signed off): 7 passed; open: slack, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+The script is committed again with that fix as
+``flow/bagworm_spec/eco_vt.tcl``, run by ``make top-eco
+top_ECO_SCRIPT=flow/bagworm_spec/eco_vt.tcl``; E17c ran its content by
+hand, not through make. E17c had no whole sign-off.

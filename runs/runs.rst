@@ -769,6 +769,17 @@ views.
      - routing and parasitics fail: 27 open nets of the swapped cells
      -
      - E17: threshold-voltage swaps on D6
+   * - E17c
+     - ``bagworm_spec``
+     - threshold-voltage swaps with the swapped nets' wires restored, on a
+       copy of D6's build; partial sign-off
+     - +11.3 (sign-off)
+     -
+     - -0.9 (sign-off, FF, 2 endpoints)
+     -
+     - routing passes; 17 slew misses on ``net3624``
+     -
+     - E17: threshold-voltage swaps on D6
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

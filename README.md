@@ -62,7 +62,9 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   pass), hold -0.9 ps at FF on 2 endpoints, 17 slew misses, all loads of
   one collector net, and routing passing; the project's flat timing and
   skew checks on D6 read the same setup and hold, and 122.2 ps of skew
-  over both levels. No build from an empty folder has run with these stages, and R16 stays the
+  over both levels. D6's whole sign-off (`runs/eco.rst`) passes 27 checks,
+  drc, lvs and ir among them, and leaves slack and electrical open
+  (`SIGNOFF FAIL`, with record failing as a trial's does). No build from an empty folder has run with these stages, and R16 stays the
   design of record.
 
 Every miss stands in `signoff/pending` and in the table below, with its
@@ -170,7 +172,16 @@ Open, in `signoff/pending` or below:
   special nets: on D6 the router routed 333 nets to 6 markers in ten
   passes, but this OpenROAD build stops with signal 11 at the end of
   `detailed_route` whenever signal nets are marked special, so no database
-  came out and the change was not committed (`runs/eco.rst`).
+  came out and the change was not committed (`runs/eco.rst`). Trial E17
+  tried threshold-voltage swaps alone on D6 (13 cells, setup +11.3 ps on
+  the flow's extraction), but swapping a master on the routed database
+  took the wires off the swapped cells' 27 nets. With those wires copied
+  aside and restored (E17c), the partial sign-off of D6 with the 13 swaps
+  reads setup passing at every corner (+11.3 ps at SS), routing passing,
+  hold -0.9 ps at FF on 2 endpoints and the 17 slew misses of `net3624`.
+  The script is `flow/bagworm_spec/eco_vt.tcl` (`make top-eco
+  top_ECO_SCRIPT=flow/bagworm_spec/eco_vt.tcl`); E17c ran it by hand and
+  had no whole sign-off.
 - Skew over both levels, 127.3 ps against 100 (R16); D5 123.8 ps, D6
   122.2 ps. Nearly every top flop arrives between 420 and 470 ps at SS
   (D6), and the engines' SRAM clock pins up to 524 ps: the engine's own
