@@ -37,7 +37,7 @@ $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := FLOW_DIR=$(CURDIR)/flow PLATFORM_LIB_DIR=$(PLATFORM_LIB_DIR) DESIGN=$(2) \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) THREADS=$(THREADS) SDC_FILE=$(CURDIR)/$(4) \
   ENGINE_ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(ENGINE)/abstract
-$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_vt.tcl %/final.tcl %/trunks.tcl %/scan_hold.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
+$(1)_LEVEL_TCL := $$(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_vt.tcl %/eco_incr.tcl %/eco_wires.tcl %/eco_route_touched.tcl %/final.tcl %/trunks.tcl %/scan_hold.tcl,$$(wildcard flow/$(2)/*.tcl flow/$(2)/budgets/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-groute $(1)-cts $(1)-picture $(1)-checks
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -108,13 +108,15 @@ $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/stamps/cts FORCE
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/stamps/route $$($(1)_DIR)/6_cts.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_ROUTE_TCL) > $$($(1)_DIR)/logs/route.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/route.log; false)
 
-# With no fault left on the routed database the ECO writes it unchanged. The top reroutes
-# only the nets that it touches, so it has an ECO script of its own. $(1)_ECO_SCRIPT names another
-# one, such as the top's flow/bagworm_spec/eco_vt.tcl, which only swaps threshold-voltage flavours.
+# With no fault left on the routed database the ECO writes it unchanged. The top's ECO
+# (top_ECO_SCRIPT, below) changes few cells and routes only the nets that it touches.
+# $(1)_ECO_SCRIPT names the script; without it a level's flow/LEVEL/eco.tcl or flow/eco.tcl
+# serves. The top's older flow/bagworm_spec/eco.tcl (every wire off, E12) and eco_vt.tcl
+# (threshold-voltage swaps only, E17c) can still be named.
 $(1)_ECO_TCL := $$(or $$($(1)_ECO_SCRIPT),$$(firstword $$(wildcard flow/$(2)/eco.tcl) flow/eco.tcl))
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/stamps/route FORCE
 	@$(STAMP) $$@ $$< $$($(1)_ECO_TCL) flow/eco_common.tcl $$(if $$(wildcard flow/$(2)/eco.tcl),scripts/route_detours.py) \
-	  $$(wildcard flow/$(2)/trunks.tcl)
+	  $$(wildcard flow/$(2)/trunks.tcl flow/$(2)/eco_wires.tcl flow/$(2)/eco_route_touched.tcl)
 $$($(1)_DIR)/8_eco.odb: $$($(1)_DIR)/stamps/eco $$($(1)_DIR)/7_route.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_ECO_TCL) > $$($(1)_DIR)/logs/eco.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/eco.log; false)
 
@@ -173,6 +175,7 @@ endef
 
 $(eval $(call level_rules,engine,$(ENGINE),$(ENGINE_FILES),$(ENGINE_SDC),,flow/bagworm_spec/engine_pins.tcl))
 ENGINE_VIEWS := $(BUILD)/$(ENGINE)/abstract/$(ENGINE).lef $(BUILD)/$(ENGINE)/abstract/$(ENGINE)_SS.lib
+top_ECO_SCRIPT ?= flow/bagworm_spec/eco_incr.tcl
 $(eval $(call level_rules,top,$(TOP),$(TOP_FILES),$(TOP_SDC),$(ENGINE),$(ENGINE_VIEWS)))
 
 # ENGINE ABSTRACT

@@ -1,0 +1,386 @@
+# The top's ECO (make top-eco; the Makefile's top_ECO_SCRIPT), for a routed top whose
+# remaining misses are few (trial E18, on D6's database). It changes few cells, moves none that
+# it does not add, and routes only the nets that it touches; every other wire stays as the
+# route stage left it. Its guards (no old cell moved, resized or removed; every other wire
+# unchanged; no untouched net left to route) have not been seen to fail.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/bagworm_spec/eco_wires.tcl
+
+# INCREMENTAL ECO
+# 1. Setup: faster threshold-voltage flavours on the failing paths (as eco_vt.tcl).
+# 2. Hold: slower flavours on the short paths, where the cell's setup slack allows.
+# 3. Slew: a net whose far loads break the slew limit gets a buffer that drives them, at the
+#    far load nearest to the driver. Only the new buffer is legalized; every other cell is
+#    locked.
+# 4. The nets whose pins changed, and the nets with wire on M1 or M2 over a new cell, are routed
+#    in a session of their own (eco_route_touched.tcl), from a DEF in which every other net is
+#    held as fixed special wiring: this OpenROAD build stops with signal 11 at the end of
+#    detailed_route when it holds nets so in a session that read an .odb (E16). Their wires
+#    come back into this session.
+# Flavours share their layout and pins, so the swaps move no cell and change no wire.
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+extract_corners $eco_dir/before.spef
+set found [dict remove [faults] port_buffers]
+write_report before $found w
+report_eco_timing eco_before.txt {report_tns -max -digits 1}
+if {![any_fault $found {setup_fault hold_fault electrical antenna router_markers}]} {
+  keep_routed_database
+  exit
+}
+set before [cell_states]
+set block [ord::get_db_block]
+
+# A fingerprint of every routed wire: its length in entries and the sum of its data. Nets
+# that the ECO does not route must keep theirs.
+proc wire_prints {} {
+  set prints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set count [$wire length]
+    set sum 0
+    for {set i 0} {$i < $count} {incr i} {
+      incr sum [$wire getData $i]
+    }
+    dict set prints [$net getName] [list $count $sum]
+  }
+  return $prints
+}
+set prints_before [wire_prints]
+
+# Every signal wire is copied aside first: with the incremental global route started, a swap
+# took the wires off the swapped cell's nets (E17a, E17b). Nets that lost theirs get the copy
+# back after the edits.
+set kept_wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getGlobalWire] ne "NULL"} {
+    error "net [$net getName] already has a global wire"
+  }
+  [odb::dbWire_create $net 1] append $wire
+  incr kept_wires
+}
+
+# A cell swap marks its nets for the global router, which must hold the routed state first.
+# The incremental global route is never ended: ending it took the wires off the nets of
+# swapped cells (E17).
+set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $global_route_top_layer 1.0
+global_route -start_incremental
+
+# 1. SETUP
+if {[dict get $found setup_fault]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+}
+
+# 2. HOLD
+# The timer's path objects go stale once a cell changes (a first try stopped the session on
+# one), so each round reads its paths into names before it swaps anything.
+proc slower_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$next] eq ""} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+
+# The worst setup slack through a cell's data pins, inputs too: a slower flop also needs more
+# setup time (a first try slowed a collector register that a scan path launched from, and its
+# own capture lost 8 ps).
+proc worst_setup {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst]] {
+    if {[get_property $pin is_clock] || [get_property $pin direction] ni {input output}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_hold_flavours {target setup_guard rounds} {
+  set swapped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach end [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend short [list [get_full_name [get_property $end endpoint]] $cells]
+    }
+    set progress 0
+    foreach entry $short {
+      lassign $entry endpoint cells
+      # From the endpoint back to the launch, so that a swap slows the fewest other paths.
+      foreach name [lreverse $cells] {
+        if {[get_property [get_pins $endpoint] slack_min] >= $target} {
+          break
+        }
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set slower [slower_flavour $master]
+        if {$slower eq "" || [worst_setup $name] < $setup_guard} {
+          continue
+        }
+        set hold_was [get_property [get_pins $endpoint] slack_min]
+        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+        if {[worst_setup $name] < $setup_guard || [get_property [get_pins $endpoint] slack_min] <= $hold_was} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        lappend swapped "$name:$master>$slower"
+        incr progress
+      }
+    }
+    if {$progress == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+set hold_swaps [swap_hold_flavours $hold_margin [expr {$setup_margin + 20.0}] 5]
+
+# 3. SLEW
+# Loads over the limit on the extracted wires, by net. A net whose driver's pin is over it
+# is left to the report: a buffer at its far loads would not mend it.
+proc slow_loads {} {
+  global report_dir
+  report_check_types -max_slew -violators > $report_dir/eco_slew.txt
+  set handle [open $report_dir/eco_slew.txt]
+  set pins [dict create]
+  foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} [read $handle]] {
+    dict set pins $pin 1
+  }
+  close $handle
+  set nets [dict create]
+  foreach pin [dict keys $pins] {
+    set pin [get_pins $pin]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  return $nets
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slew_buffer BUFx4f_ASAP7_75t_L
+set buffered {}
+dict for {name pins} [slow_loads] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [pin_centre $driver] dx dy
+  # The far group: the loads over the limit and every load within 5 um of one.
+  set far [dict create]
+  set boxes {}
+  foreach pin $pins {
+    lassign [pin_centre [$block findITerm $pin]] x y
+    lappend boxes [list $x $y]
+  }
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    foreach box $boxes {
+      lassign $box bx by
+      if {abs($x - $bx) + abs($y - $by) <= $reach} {
+        dict set far [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $x $y]
+        break
+      }
+    }
+  }
+  # The buffer stands at the far load nearest to the driver.
+  set nearest ""
+  dict for {pin xy} $far {
+    lassign $xy x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y]
+    }
+  }
+  lassign $nearest -> x y
+  insert_buffer -buffer_cell $slew_buffer -net $name -load_pins [lmap pin [dict keys $far] {get_pins $pin}] \
+    -location [list [microns $x] [microns $y]] -buffer_name slew_eco -net_name slew_eco_net
+  lappend buffered [list $name [dict size $far]]
+}
+
+# Only new cells may move: every cell that was there is locked around legalization.
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[llength $new_cells] > 0} {
+  detailed_placement -max_displacement 20
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+check_placement -verbose
+
+# The wires come back only now: later edits with the incremental global route started (a
+# buffer's insertion, legalization) took the wires off the swapped cells' nets again in a
+# first try, 368 nets.
+set restored {}
+set routed 0
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    [odb::dbWire_create $net] append $copy
+    lappend restored [$net getName]
+  }
+  odb::dbWire_destroy $copy
+  incr routed
+}
+if {$routed != $kept_wires} {
+  error "$kept_wires routed nets before the swaps, $routed after"
+}
+
+# No old cell may have moved or changed its footprint, and none may be gone.
+set swapped_cells 0
+foreach name [dict keys $before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name was removed"
+  }
+  lassign [dict get $before $name] master location
+  if {[$inst getLocation] ne $location} {
+    error "$name moved"
+  }
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
+    if {[regsub {_ASAP7_75t_(SL|L|R)$} $now {}] ne [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]} {
+      error "$name changed from $master to $now"
+    }
+    incr swapped_cells
+  }
+}
+
+# 4. ROUTE THE TOUCHED NETS
+# Touched: the nets of new cells, and every net whose wire has a shape on M1 or M2 within a
+# new cell's outline, since a held wire there could bar the router from the new cell's pins.
+set touched [signal_nets_of $new_cells]
+set outlines [lmap inst $new_cells {$inst getBBox}]
+if {[llength $outlines] > 0} {
+  set path_shape [odb::dbWirePathShape]
+  set path [odb::dbWirePath]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $paths begin [$net getWire]
+    while {![dict exists $touched [$net getName]] && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} {
+          continue
+        }
+        foreach outline $outlines {
+          if {[$shape xMax] >= [$outline xMin] && [$shape xMin] <= [$outline xMax] &&
+              [$shape yMax] >= [$outline yMin] && [$shape yMin] <= [$outline yMax]} {
+            dict set touched [$net getName] 1
+            break
+          }
+        }
+      }
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set routed_nets {}
+if {[dict size $touched] > 0} {
+  write_def $eco_dir/patched.def
+  set handle [open $eco_dir/touched.txt w]
+  puts $handle [join [dict keys $touched] "\n"]
+  close $handle
+  set ::env(ECO_DEF) $eco_dir/patched.def
+  set ::env(ECO_TOUCHED) $eco_dir/touched.txt
+  set ::env(ECO_WIRES) $eco_dir/touched_wires.txt
+  file delete -force $eco_dir/touched_wires.txt
+  exec openroad -no_init -no_splash -threads $flow_threads -exit \
+    $::env(FLOW_DIR)/bagworm_spec/eco_route_touched.tcl >& $build_dir/logs/eco_route_touched.log
+  set routed_nets [read_wires $eco_dir/touched_wires.txt]
+}
+foreach name [dict keys $touched] {
+  if {[[$block findNet $name] getWire] eq "NULL" && [llength [[$block findNet $name] getITerms]] > 1} {
+    error "touched net $name has no wire"
+  }
+}
+
+# Every other net keeps its wire.
+dict for {name print} [wire_prints] {
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $prints_before $name] || [dict get $prints_before $name] ne $print} {
+    error "net $name changed its wire"
+  }
+}
+foreach name [dict keys $prints_before] {
+  if {![dict exists $touched $name] && [[$block findNet $name] getWire] eq "NULL"} {
+    error "net $name lost its wire"
+  }
+}
+
+add_report_line edits
+add_report_line [format "  %-16s %d" swapped_cells $swapped_cells]
+add_report_line [format "  %-16s %d %s" hold_swaps [llength $hold_swaps] $hold_swaps]
+add_report_line [format "  %-16s %d %s" restored_wires [llength $restored] $restored]
+add_report_line [format "  %-16s %d %s" slew_buffers [llength $buffered] $buffered]
+add_report_line [format "  %-16s %d %s" routed_nets [llength $routed_nets] [lmap net $routed_nets {$net getName}]]
+file copy -force $report_dir/hold_buffers_route.txt $report_dir/hold_buffers_eco.txt
+save_stage 8_eco
+
+# The route stage's marker report stands for the held nets; the touched nets' router wrote its own.
+extract_corners $eco_dir/after.spef
+set after [dict remove [faults] port_buffers]
+if {[file exists $report_dir/eco_route_touched_drc.rpt]} {
+  set handle [open $report_dir/eco_route_touched_drc.rpt]
+  dict set after eco_router_markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+write_report after $after a
+report_eco_timing eco_after.txt {report_tns -max -digits 1}
