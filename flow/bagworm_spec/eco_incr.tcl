@@ -323,15 +323,116 @@ if {[llength $outlines] > 0} {
     }
   }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The routing session's router reported no marker where sign-off's check, the same router's
+# checker on the whole database, found corner spacing between the new wires and held ones (run
+# R17: 5 markers): against special wiring the router does not judge it. So each round checks
+# the touched nets' area with every net regular, and a held net that a marker pairs with a
+# touched one is routed again with them in the next round. The check runs in a session of its
+# own on a DEF of the round's result: run twice in one session, the checker kept the design
+# that it had read first (the second round's report repeated the first's markers).
+proc wire_box {net} {
+  set box ""
+  set path_shape [odb::dbWirePathShape]
+  set path [odb::dbWirePath]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set now [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$box eq ""} {
+        set box $now
+      } else {
+        lassign $box x0 y0 x1 y1
+        lassign $now a0 b0 a1 b1
+        set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+      }
+    }
   }
+  return $box
+}
+
+# Returns the markers that name a touched net, as lists of the nets and instances they name.
+proc touched_markers {touched report category} {
+  # The category names the check's log.
+  set block [ord::get_db_block]
+  set box ""
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set now [wire_box $net]
+    if {$box eq ""} {
+      set box $now
+    } else {
+      lassign $box x0 y0 x1 y1
+      lassign $now a0 b0 a1 b1
+      set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+    }
+  }
+  if {$box eq ""} {
+    return {}
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  lassign $box x0 y0 x1 y1
+  global eco_dir build_dir flow_threads
+  write_def $eco_dir/checked.def
+  set ::env(ECO_DEF) $eco_dir/checked.def
+  set ::env(ECO_CHECK_BOX) [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  set ::env(ECO_CHECK_REPORT) $report
+  file delete -force $report
+  exec openroad -no_init -no_splash -threads $flow_threads -exit \
+    $::env(FLOW_DIR)/bagworm_spec/eco_route_touched.tcl >& $build_dir/logs/eco_$category.log
+  unset ::env(ECO_CHECK_BOX) ::env(ECO_CHECK_REPORT)
+  set handle [open $build_dir/logs/eco_$category.log]
+  set log [read $handle]
+  close $handle
+  if {![regexp {checked: (\d+) markers} $log -> count]} {
+    error "the check of round $category did not finish"
+  }
+  set text ""
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+  }
+  if {[regexp -all -line {^\s*violation type} $text] != $count} {
+    error "$count markers in the check, [regexp -all -line {^\s*violation type} $text] in $report"
+  }
+  set found {}
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set names {}
+    set hit 0
+    foreach source $sources {
+      regsub {^(net|inst):} $source {} name
+      regsub -all {\\} $name {} name
+      lappend names $source
+      if {[string match net:* $source] && [dict exists $touched $name]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      lappend found $names
+    }
+  }
+  if {[regexp -all -line {^\s*violation type} $text] != [llength [regexp -all -inline -line {^\s*srcs:} $text]]} {
+    error "unparsed markers in $report"
+  }
+  return $found
 }
 
 set routed_nets {}
-if {[dict size $touched] > 0} {
+set rounds 0
+set left {}
+while {[dict size $touched] > 0} {
+  incr rounds
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   write_def $eco_dir/patched.def
   set handle [open $eco_dir/touched.txt w]
   puts $handle [join [dict keys $touched] "\n"]
@@ -341,8 +442,27 @@ if {[dict size $touched] > 0} {
   set ::env(ECO_WIRES) $eco_dir/touched_wires.txt
   file delete -force $eco_dir/touched_wires.txt
   exec openroad -no_init -no_splash -threads $flow_threads -exit \
-    $::env(FLOW_DIR)/bagworm_spec/eco_route_touched.tcl >& $build_dir/logs/eco_route_touched.log
+    $::env(FLOW_DIR)/bagworm_spec/eco_route_touched.tcl >& $build_dir/logs/eco_route_touched_$rounds.log
   set routed_nets [read_wires $eco_dir/touched_wires.txt]
+  set left [touched_markers $touched $report_dir/eco_check_$rounds.rpt eco_check_$rounds]
+  set more 0
+  foreach marker $left {
+    foreach source $marker {
+      if {[regsub {^net:} $source {} name] && ![dict exists $touched [regsub -all {\\} $name {}]]} {
+        set name [regsub -all {\\} $name {}]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $name 1
+          incr more
+        }
+      }
+    }
+  }
+  add_report_line [format "  %-16s %d: %d nets routed, %d markers on them, %d held nets added" route_round \
+    $rounds [llength $routed_nets] [llength $left] $more]
+  if {$more == 0 || $rounds == 4} {
+    break
+  }
 }
 foreach name [dict keys $touched] {
   if {[[$block findNet $name] getWire] eq "NULL" && [llength [[$block findNet $name] getITerms]] > 1} {
@@ -382,5 +502,6 @@ if {[file exists $report_dir/eco_route_touched_drc.rpt]} {
   dict set after eco_router_markers [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
+dict set after touched_markers [llength $left]
 write_report after $after a
 report_eco_timing eco_after.txt {report_tns -max -digits 1}

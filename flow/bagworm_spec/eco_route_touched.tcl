@@ -1,6 +1,8 @@
 # Run by eco_incr.tcl in a session of its own. Reads the ECO's DEF (ECO_DEF), routes the nets
 # named in ECO_TOUCHED with every other routed net held as fixed special wiring, and writes
-# the touched nets' wires to ECO_WIRES. It writes no database.
+# the touched nets' wires to ECO_WIRES. With ECO_CHECK_BOX set it routes nothing: it runs the
+# router's checker over that box (x0 y0 x1 y1 in database units) with every net as the DEF
+# has it, and writes the markers to ECO_CHECK_REPORT. It writes no database.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/bagworm_spec/eco_wires.tcl
 
@@ -10,6 +12,12 @@ foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {
 }
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
+
+if {[info exists ::env(ECO_CHECK_BOX)]} {
+  drt::check_drc -box $::env(ECO_CHECK_BOX) -output_file $::env(ECO_CHECK_REPORT) -marker_name eco_check
+  puts "checked: [[$block findMarkerCategory eco_check] getMarkerCount] markers"
+  exit
+}
 
 set handle [open $::env(ECO_TOUCHED)]
 set touched [dict create]
