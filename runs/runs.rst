@@ -780,6 +780,65 @@ views.
      - routing passes; 17 slew misses on ``net3624``
      -
      - E17: threshold-voltage swaps on D6
+   * - E18
+     - ``bagworm_spec``
+     - ECO that routes only its touched nets (``eco_incr.tcl``) on a copy
+       of D6's build: 98 swaps, 1 buffer, 2 nets routed; flow's extraction
+     - +11.2
+     - 0.0
+     - +3.5
+     -
+     - 0 markers; no slew, capacitance or fanout miss
+     -
+     - E18: an incremental ECO that routes only the nets it touches
+   * - E18n
+     - ``bagworm_spec``
+     - the same ECO on E18's output: "nothing to fix" branch, routed design
+       unchanged
+     - +11.2
+     -
+     - +3.5
+     -
+     -
+     -
+     - E18: an incremental ECO that routes only the nets it touches
+   * - R17
+     - both
+     - ``make signoff`` at 44c698b on D6's build (stages to the route
+       current, not from an empty folder): ECO, final, views, both
+       sign-offs, own checks; stopped before the top's drc and mutants
+       finished
+     - +11.2 (sign-off)
+     -
+     - +1.8 (flat, FF)
+     -
+     - engine ``SIGNOFF PASS``; top routing fails on 5 corner-spacing
+       markers between ECO wires and held ones; skew 122.3 ps
+     -
+     - R17: ``make signoff`` with the incremental ECO
+   * - E18c
+     - ``bagworm_spec``
+     - the ECO with a check of the touched nets' area after each round, on
+       a copy of D6's build: 3 rounds, 8 nets routed; flow's extraction
+     - +11.1
+     - 0.0
+     - +3.5
+     -
+     - no marker on a touched net; no electrical miss
+     -
+     - R17: ``make signoff`` with the incremental ECO
+   * - R18
+     - both
+     - ``make signoff`` at 802c628 on D6's build (not from an empty
+       folder), with the ECO's check rounds
+     - +11.1 (flat, SS)
+     - 0.0
+     - +1.8 (flat, FF)
+     -
+     - engine ``SIGNOFF PASS``; top: every finished check passes, routing
+       with no marker; drc unfinished when recorded; skew 122.2 ps
+     -
+     - R18: ``make signoff`` after the check rounds
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -32,40 +32,44 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   were faults of the run (a stale pending row, and the top's sign-off
   started while the engine's was rewriting its folder), and both pass when
   judged again on the same outputs.
-- The top was released from its routed database without the ECO stage.
-  The ECO stage as now committed routes to the end (trial E12, after the
-  release, on a copy of R16's build) but leaves the top worse: setup
-  -734.3 ps and 22 router markers on its own extraction, since the nets it
-  touches near the spine's foot are rerouted round it (`runs/eco.rst`).
-  The top therefore stays on its routed database.
+- The top was released from its routed database without the ECO stage,
+  since the ECO stage of that time rerouted every net and left the top
+  worse (trial E12).
 - After the release, the clock-tree and route stages were changed at the
-  causes of the configuration-write misses, and tried on a copy of R16's
-  build from its placement (trials C14 and D5, `runs/top_clock.rst`,
-  `runs/eco.rst`): a reach buffer that the tree had hung on the output of
-  the clock gate `_50377_` now hangs on a buffer's net, scan inputs take
-  hold delay cells of their own before the general hold repair, and the
-  route stage plans the spine's segments on M7 as guides. A partial
-  sign-off of D5 (`--only timing,routing`) reads setup -46.2 ps at SS on
-  102 endpoints (TT and FF pass), hold passing at every corner (worst
-  +2.5 ps at FF) and 72 slew misses at SS (R16: -88.3 ps on 141, -11.1 and
-  -6.9 ps, 69); the flow's own extraction gives the same setup and hold,
-  and one detoured net against R16's 17. D5's router left 4 markers, all
-  M6 shorts against engines on planned segments, and the partial run's
-  routing check fails on them (`SIGNOFF FAIL`). D5 had no whole sign-off
-  and is not the design of record.
-- Trial D6 (`runs/eco.rst`) then gave each station register on a planned
-  segment a tap buffer in the row gap, so that every segment's pins lie in
-  the gaps, and kept the stacks below M7 off every engine gcell. The route
-  stage planned 491 segments (D5: 245) and its router ended with no marker
-  after 8 passes (1 h 10 min). A partial sign-off (`--only
-  timing,routing`) reads setup -20.9 ps at SS on 17 endpoints (TT and FF
-  pass), hold -0.9 ps at FF on 2 endpoints, 17 slew misses, all loads of
-  one collector net, and routing passing; the project's flat timing and
-  skew checks on D6 read the same setup and hold, and 122.2 ps of skew
-  over both levels. D6's whole sign-off (`runs/eco.rst`) passes 27 checks,
-  drc, lvs and ir among them, and leaves slack and electrical open
-  (`SIGNOFF FAIL`, with record failing as a trial's does). No build from an empty folder has run with these stages, and R16 stays the
-  design of record.
+  causes of the configuration-write misses (trials C14, D5 and D6,
+  `runs/top_clock.rst`, `runs/eco.rst`): the clock gate's reach buffer
+  hangs on a buffer's net, scan inputs take hold delay cells of their own,
+  the route stage plans the spine's segments on M7 as guides, each station
+  register on a planned segment gets a tap buffer in the row gap, and the
+  stacks below M7 keep off every engine gcell. D6's route ended with no
+  marker, and its whole sign-off left setup -20.9 ps at SS on 17
+  endpoints, hold -0.9 ps at FF on 2 and 17 slew misses on one collector
+  net.
+- The top's ECO now changes few cells and routes only the nets that it
+  touches (`flow/bagworm_spec/eco_incr.tcl`, trials E18 to E18c): faster
+  threshold-voltage flavours on the setup paths, slower ones on the short
+  hold paths, a buffer at the far loads of a net over the slew limit, and a
+  detailed route of the touched nets in a session of its own with every
+  other net held as fixed wiring, checked afterwards with the router's
+  checker. On D6 it swapped 98 cells, added one buffer and routed 8 nets in
+  three rounds; every other wire is unchanged.
+- Run R18, `make signoff` at commit 802c628 in a checkout whose build folder
+  held D6's build, so that make reran the top's ECO, final stage and views,
+  both sign-offs and the own checks (it did not start from an empty
+  folder): the engine gives `SIGNOFF PASS zoom_engine` again. In the top's
+  sign-off every check that had finished when this was written passed:
+  slack at every corner, electrical (no slew, capacitance or fanout
+  miss), parasitics, routing (no marker), lvs, ir, equivalence, gate-level
+  simulation, benches, coverage, rtl, mutants, power, placement, grid,
+  crossings, clocks and the SDC checks. Its drc (the kit's deck, 390
+  windows) had not finished, so R18 has no verdict line here yet. The
+  project's own checks that had run pass (flat timing: setup +11.1 ps at
+  SS, hold +1.8 ps at FF) but for the skew over both levels, 122.2 ps
+  against 100 (below); the IR check over both levels, which runs after
+  both sign-offs, had not run. R18's flat timing is in `runs/flat_timing_r18.rst` (generated
+  by `make signoff`).
+  R16 stays the release of record until a build from an empty folder
+  repeats this.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -131,6 +135,9 @@ Closed in this state:
   gating, a scripted tree, routing, the scripted ECO stage, fill, GDS and the
   hand-off views (LEF, Liberty at SS, TT and FF written one corner a session,
   netlist, DEF, SDC, SPEF). Its whole sign-off passes.
+- The top's ECO stage that changes few cells and routes only the nets it
+  touches, with a check of their area by the router's checker
+  (`runs/eco.rst`, E18 to R18).
 - Top: the readout and read-data buses shared per spine column, per-slot
   engine budgets, a placed trunk with padded clock gates, the spine's sample
   and configuration nets planned on M7 trunks over the engines with 694
@@ -147,44 +154,35 @@ Closed in this state:
 
 Open, in `signoff/pending` or below:
 
-- Top setup, -88.3 ps at SS on 141 endpoints (R16). Probe P1 found the
-  causes (`runs/top_route.rst`): the collector's entry select, priced on
-  placement parasitics, and configuration writes to stations 3 and 7,
-  slowed by hold buffers on a net that a scan input shares and by a clock
-  gate that the tree had hung a reach buffer on. Trials C14 and D5 mended
-  the gate and the hold buffers (-46.2 ps); D5's database then showed that
-  the slow planned segments were the 358 that the global route had sent up
-  the spine on M2 and M3, since each had a station register midway. Trial
-  D6 taps those registers from the gaps and plans the segments on M7:
-  -20.9 ps on 17 endpoints (configuration writes to stations 3 and 7, and
-  the collector's entry select from station 2), not yet with an ECO after
-  it. D6's tap rule also tapped a placement buffer on one configuration
-  segment, which lengthens the worst path; taps should serve the station
-  registers alone (not run).
-- Top hold, -11.1 ps at SS and -6.9 ps at FF (R16); D6: -0.9 ps at FF on 2
-  endpoints, with no ECO after routing.
-- Top slew, 69 pins (R16); D6: 17 pins, all loads of one 32-load collector
-  net (`net3624`), up to 345.5 ps.
-- The incremental ECO. The committed stage takes every signal wire off
-  before its detailed route (trial E12: 22 markers, setup -734.3 ps, since
-  the nets that it touched near the spine's foot were rerouted round it).
-  Trials E14 to E16 routed only the touched nets and held the others as
-  special nets: on D6 the router routed 333 nets to 6 markers in ten
-  passes, but this OpenROAD build stops with signal 11 at the end of
-  `detailed_route` whenever signal nets are marked special, so no database
-  came out and the change was not committed (`runs/eco.rst`). Trial E17
-  tried threshold-voltage swaps alone on D6 (13 cells, setup +11.3 ps on
-  the flow's extraction), but swapping a master on the routed database
-  took the wires off the swapped cells' 27 nets. With those wires copied
-  aside and restored (E17c), the partial sign-off of D6 with the 13 swaps
-  reads setup passing at every corner (+11.3 ps at SS), routing passing,
-  hold -0.9 ps at FF on 2 endpoints and the 17 slew misses of `net3624`.
-  The script is `flow/bagworm_spec/eco_vt.tcl` (`make top-eco
-  top_ECO_SCRIPT=flow/bagworm_spec/eco_vt.tcl`); E17c ran it by hand and
-  had no whole sign-off.
+- Top setup, hold and slew, open in release 1.0 (R16: setup -88.3 ps at SS
+  on 141 endpoints, hold -11.1 ps at SS and -6.9 ps at FF, 69 slew pins).
+  Probe P1 found the causes of the setup misses (`runs/top_route.rst`);
+  trials C14, D5 and D6 mended them in the clock-tree and route stages
+  (D6: -20.9 ps on 17 endpoints, hold -0.9 ps, 17 slew pins), and the
+  incremental ECO mends the rest: R18's sign-off passes slack at every corner and
+  electrical with no slew pin, and flat timing passes (setup +11.1 ps at
+  SS, hold +1.8 ps at FF). D6's tap rule also
+  tapped a placement buffer on one configuration segment, which lengthens
+  the worst path; taps should serve the station registers alone (not run).
+- The incremental ECO's routing session holds every other net as special
+  wiring, and its router does not judge corner spacing against that wiring
+  (R17: 5 such markers at sign-off). The check rounds with the router's
+  checker stand in for it, and only markers that name a touched net count
+  there; sign-off judges the whole die. The ECO's guards (no old cell moved
+  or resized, every other wire unchanged, no untouched net left to route)
+  have not been seen to fail. Its hold step swapped 85 cells to slower
+  flavours for a 5 ps margin, 74 of them scan flops.
+- No build from an empty folder has run with the present clock-tree,
+  route and ECO stages; the done-when of the closure work (one `make
+  signoff` from an empty folder with every check passing) is open.
 - Skew over both levels, 127.3 ps against 100 (R16); D5 123.8 ps, D6
-  122.2 ps. Nearly every top flop arrives between 420 and 470 ps at SS
-  (D6), and the engines' SRAM clock pins up to 524 ps: the engine's own
+  122.2 ps, R17 and R18 122.3 ps. The earliest top flops arrive at 452 ps
+  at SS, and the engines' SRAM clock pins up to 524 ps. Engines 0, 1, 4
+  and 5 get their clock 15 to 18 ps after engines 2, 3, 6 and 7, through a
+  branch buffer that also drives the spine's chain; their drivers are SLVT
+  already, and a larger driver gains at most 6 ps (timer estimate on E18's
+  parasitics). Even with all eight at the earlier arrival the skew would
+  be about 102 ps (estimate). The engine's own
   spread over its flops and SRAM clock pins is 50.2 ps against the
   budget's 40 ps, and the constraints' 5% derate on both sides adds about
   50 ps more. Meeting 100 ps needs the engine's SRAM clock pins balanced to
