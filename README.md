@@ -56,17 +56,17 @@ thread counts that each level pins (engine 8, top 12), and handed off by
 - Run R18, `make signoff` at commit 802c628 in a checkout whose build folder
   held D6's build, so that make reran the top's ECO, final stage and views,
   both sign-offs and the own checks (it did not start from an empty
-  folder): the engine gives `SIGNOFF PASS zoom_engine` again. In the top's
-  sign-off every check that had finished when this was written passed:
-  slack at every corner, electrical (no slew, capacitance or fanout
-  miss), parasitics, routing (no marker), lvs, ir, equivalence, gate-level
-  simulation, benches, coverage, rtl, mutants, power, placement, grid,
-  crossings, clocks and the SDC checks. Its drc (the kit's deck, 390
-  windows) had not finished, so R18 has no verdict line here yet. The
-  project's own checks that had run pass (flat timing: setup +11.1 ps at
-  SS, hold +1.8 ps at FF) but for the skew over both levels, 122.2 ps
-  against 100 (below); the IR check over both levels, which runs after
-  both sign-offs, had not run. R18's flat timing is in `runs/flat_timing_r18.rst` (generated
+  folder): `SIGNOFF PASS zoom_engine` (28 passed) and `SIGNOFF PASS
+  bagworm_spec` (29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record, the last since the run wrote its figures to
+  `runs/signoff.csv`). The top's slack passes at every corner, electrical
+  has no slew, capacitance or fanout miss, routing no marker, and drc (390
+  windows), lvs, ir, equivalence, gate-level simulation, benches, coverage
+  and mutants pass. The project's own checks pass (flat timing: setup
+  +11.1 ps at SS, hold +1.8 ps at FF; static IR over both levels VDD
+  1.56%, VSS 1.41%, estimates) but for the skew over both levels, 122.2 ps
+  against 100 (below), so `make signoff` ends with an error and the
+  closure work stays open. R18's flat timing is in `runs/flat_timing_r18.rst` (generated
   by `make signoff`).
   R16 stays the release of record until a build from an empty folder
   repeats this.
