@@ -93,7 +93,7 @@ $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute $$($(1)_DIR)/5_place.odb
 # A level with a clock structure of its own (the top's trunk) has its own clock-tree script.
 $(1)_CTS_TCL := $$(firstword $$(wildcard flow/$(2)/cts.tcl) flow/cts.tcl)
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/stamps/place FORCE
-	@$(STAMP) $$@ $$< $$($(1)_CTS_TCL) $$(wildcard flow/$(2)/scan_hold.tcl)
+	@$(STAMP) $$@ $$< $$($(1)_CTS_TCL) flow/clock_trim.tcl $$(wildcard flow/$(2)/scan_hold.tcl)
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/stamps/cts $$($(1)_DIR)/5_place.odb
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_CTS_TCL) > $$($(1)_DIR)/logs/cts.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/cts.log; false)
 

@@ -288,8 +288,10 @@ proc output_net {inst} {
 }
 
 # Flops that take an input port to D, or drive an output port from QN, through port buffers
-# and inverters only, with those buffers and inverters.
-proc port_registers {} {
+# and inverters only, with those buffers and inverters. With a gate allowance of 1, an input
+# may also pass one logic gate whose output goes to a flop's D alone (a synchronous reset's
+# AND), and the gate counts with its flop.
+proc port_registers {{gates 0}} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -297,16 +299,20 @@ proc port_registers {} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      set nets [list $net]
+      set nets [list [list $net 0]]
       while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
+        set nets [lassign $nets entry]
+        lassign $entry current used
         foreach iterm [$current getITerms] {
           set inst [$iterm getInst]
           if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
             lappend found $inst
           } elseif {[is_repeater $inst] && [$iterm isInputSignal]} {
             lappend found $inst
-            lappend nets [output_net $inst]
+            lappend nets [list [output_net $inst] $used]
+          } elseif {$used < $gates && [$iterm isInputSignal] && ![is_flop $inst]
+                    && ![[$inst getMaster] isBlock] && [gate_to_flop $inst] ne ""} {
+            lappend found $inst [gate_to_flop $inst]
           }
         }
       }
@@ -327,6 +333,28 @@ proc port_registers {} {
     }
   }
   return [lsort -unique $found]
+}
+
+# The flop whose D a gate's output drives alone, or "".
+proc gate_to_flop {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {[is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
+    return [$load getInst]
+  }
+  return ""
 }
 
 # The register behind a block pin, on the pin's net or past one repeater, among the

@@ -216,15 +216,26 @@ foreach net [get_nets -of_objects $flop_clock_pins] {
 if {[dict size $taps] == 0} {
   error "the clock tree has no ungated leaf"
 }
+# A net may be joined beside its driver or beside any clock buffer that it feeds. In R18's
+# engine the SRAM u_pp0, at the west end, could only join a first-level net beside its
+# driver, 97 um away, and its clock pin came 26 ps after the registers' mean (routed, SS);
+# the input of that driver, 40 ps earlier, was not offered.
 set leaves {}
 dict for {name tap} $taps {
   lassign $tap net driver
-  lappend leaves [sta::sta_to_db_net $net] [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
+  set db_net [sta::sta_to_db_net $net]
+  lappend leaves $db_net [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
     [get_property $driver arrival_max_rise]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend leaves $db_net [sta::sta_to_db_inst $cell] [get_property $load arrival_max_rise]
+    }
+  }
 }
 
-# Each SRAM gets two buffers of its own: one beside the driver of the tree net that it
-# joins, which takes the long wire off the tree, and one beside the clock pin, which drives
+# Each SRAM gets two buffers of its own: one beside the point where it joins a tree net
+# (the net's driver or one of its buffers), which takes the long wire off the tree, and one beside the clock pin, which drives
 # the pin's 25 fF. The pair joins the net within reach whose arrival, with both buffers and
 # the wire between them, comes closest to the registers' mean.
 set register_mean [mean [arrivals $flop_clock_pins]]
@@ -247,7 +258,7 @@ foreach iterm $sram_clock_pins {
       set best_error $error
       set chosen_distance $distance
       set chosen_arrival $arrival
-      set chosen_driver $buffer
+      set chosen_anchor $buffer
     }
   }
 
@@ -258,7 +269,7 @@ foreach iterm $sram_clock_pins {
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $chosen
   [$tap findITerm Y] connect $tap_net
-  lassign [$chosen_driver getLocation] x y
+  lassign [$chosen_anchor getLocation] x y
   $tap setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
   $tap setPlacementStatus PLACED
 
@@ -284,6 +295,78 @@ foreach iterm $sram_clock_pins {
     $chosen_distance $chosen_arrival]
 }
 
+# TRIM
+# Balancing sets each group's mean, but the tree builder leaves the sinks within a group far
+# apart: in R18's engine they spread from 201 to 252 ps (routed, SS), where the skew limit
+# over both levels leaves the engine about 30 ps. In the first trial of this step the free
+# group's west half came 20 to 40 ps after the mean (its head is far from the root), and
+# padding every early subtree up to it raised the mean by 27 ps. So first each subtree whose
+# mean lies more than half a delay buffer after the mean of all sinks, and whose input is
+# fed by a delay buffer that the balancing added, skips that buffer. Then every subtree whose
+# earliest sink lies more than the window below the latest sink takes a delay buffer at its
+# input, the largest such subtree first, as long as its own latest sink stays at least a
+# buffer's delay below the latest; where a leaf's sinks straddle the window, its early sinks
+# take a buffer of their own. Rounds repeat with new arrivals.
+set trim_window 28.0                            ;# ps, the target spread
+set trim_pad_delay 14.0                         ;# ps, a delay buffer before it is measured
+set trim_rounds 6
+set advance_rounds 3
+set advance_pattern {^clock_(free|gate)_pad}    ;# the balancing's delay buffers
+set trim_buffer_cell BUFx2_ASAP7_75t_SL         ;# ahead of a clock buffer or gate
+set trim_sink_cell BUFx4_ASAP7_75t_SL           ;# driving a leaf's early sinks
+set trim_pads 0
+set advanced 0
+
+source $::env(FLOW_DIR)/clock_trim.tcl
+
+set all_clock_sinks [concat $flop_clock_pins \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]]
+set clock_root_net [[$block findBTerm clk] getNet]
+detailed_placement
+estimate_parasitics -placement
+set latest_leaves [leaf_rows $all_clock_sinks 12]
+set trim_report [list [sink_summary "before" $all_clock_sinks]]
+for {set round 0} {$round < $advance_rounds} {incr round} {
+  set before $advanced
+  set ::trim_spans [dict create]
+  subtree_span $clock_root_net
+  advance_net $clock_root_net [mean [arrivals $all_clock_sinks]]
+  remove_unloaded
+  estimate_parasitics -placement
+  lappend trim_report "[sink_summary "advance $round" $all_clock_sinks]  subtrees advanced [expr {$advanced - $before}]"
+  if {$advanced == $before} {
+    break
+  }
+}
+set trim_ceiling [tcl::mathfunc::max {*}[arrivals $all_clock_sinks]]
+set trim_floor [expr {$trim_ceiling - $trim_window}]
+for {set round 0} {$round < $trim_rounds} {incr round} {
+  set before $trim_pads
+  set ::trim_spans [dict create]
+  subtree_span $clock_root_net
+  trim_net $clock_root_net $trim_floor $trim_ceiling
+  detailed_placement
+  estimate_parasitics -placement
+  lappend trim_report "[sink_summary "trim $round" $all_clock_sinks]  buffers added [expr {$trim_pads - $before}]"
+  if {$trim_pads == $before} {
+    break
+  }
+}
+set handle [open $report_dir/cts_trim.txt w]
+puts $handle "Late clock arrival at SS (ps) over the registers and SRAM clock pins, estimated from placement."
+puts $handle [format "Window %.1f ps below the latest sink after advancing (%.1f ps); %d subtrees advanced, %d delay buffers added." \
+  $trim_window $trim_ceiling $advanced $trim_pads]
+puts $handle [join $trim_report "\n"]
+puts $handle "\nLatest leaves before advancing: driver, cell, sinks, earliest and latest sink (ps)"
+foreach row $latest_leaves {
+  puts $handle [format "%-44s %-22s %4d %7.1f %7.1f" {*}$row]
+}
+puts $handle "\nLatest leaves after trimming"
+foreach row [leaf_rows $all_clock_sinks 12] {
+  puts $handle [format "%-44s %-22s %4d %7.1f %7.1f" {*}$row]
+}
+close $handle
+
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, which the built tree now sets.
 set ::clock_tree_built 1
@@ -298,6 +381,10 @@ repair_timing -setup -setup_margin $setup_margin
 # register sits early in the tree. Such a register gets delay buffers in front of its own
 # clock pin, as far as the port skew that sign-off allows.
 set port_skew_room 25.0                         ;# ps after the mean, inside sign-off's 30
+# No pad takes a register past the trimmed tree's latest sink, which would widen the spread
+# again (on the first trial the pads took five registers 12 ps past it).
+set register_mean [mean [arrivals $flop_clock_pins]]
+set skew_pad_limit [expr {min($register_mean + $port_skew_room, $trim_ceiling)}]
 set skew_pads 0
 # The paths are read out first, since each inserted buffer invalidates them.
 set short_inputs {}
@@ -305,13 +392,63 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -g
   -endpoint_path_count 1 -slack_max 0] {
   lappend short_inputs [get_property $path endpoint]
 }
+# The floorplan keeps the port registers in a band along the pin edge, but their input
+# buffers can still sit far from the pin along it: on the first build with the band's new
+# members, cfg_valid's pin wire loaded the pin with 10.7 fF and took 45 ps of the path's share
+# (setup -9.7 ps at this stage). So a failing input path first has the buffer that its pin
+# drives moved beside the pin (detailed placement legalizes it below). The move stays only
+# where the setup slack improves and the hold slack stays above the hold repair's margin.
+proc port_buffer {data_pin} {
+  foreach path [find_timing_paths -to $data_pin -path_delay max -group_path_count 1] {
+    set points [get_property $path points]
+    if {[llength $points] < 3} {
+      return ""
+    }
+    set port [get_property [lindex $points 0] pin]
+    set cell [get_cells -of_objects [get_property [lindex $points 1] pin]]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return ""
+    }
+    return [list [get_name $port] [sta::sta_to_db_inst $cell]]
+  }
+  return ""
+}
+set port_buffers_moved 0
+foreach data_pin $short_inputs {
+  set found [port_buffer $data_pin]
+  if {$found eq ""} {
+    continue
+  }
+  lassign $found port_name inst
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  # The port budgets' SDC sets its own variable named core, so the core area is read again.
+  set core_area [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin]), [$core_area xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin]), [$core_area yMax] - [[$inst getMaster] getHeight])}]
+  set before [get_property [lindex [find_timing_paths -to $data_pin -path_delay max -group_path_count 1] 0] slack]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  estimate_parasitics -placement
+  set after [get_property [lindex [find_timing_paths -to $data_pin -path_delay max -group_path_count 1] 0] slack]
+  set hold_after [get_property [lindex [find_timing_paths -to $data_pin -path_delay min -group_path_count 1] 0] slack]
+  if {$after > $before && $hold_after > $hold_margin} {
+    incr port_buffers_moved
+  } else {
+    $inst setLocation $old_x $old_y
+    estimate_parasitics -placement
+  }
+}
 foreach data_pin $short_inputs {
   set register [get_cells -of_objects $data_pin]
   set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
   lassign [[sta::sta_to_db_inst $register] getLocation] x y
   for {set i 0} {$i < 6} {incr i} {
     set slack [get_property [lindex [find_timing_paths -to $data_pin -path_delay max -group_path_count 1] 0] slack]
-    if {$slack >= 0 || [get_property $clock_pin arrival_max_rise] > $register_mean + $port_skew_room} {
+    if {$slack >= 0 || [get_property $clock_pin arrival_max_rise] + $trim_pad_delay > $skew_pad_limit} {
       break
     }
     insert_buffer -buffer_cell $gate_pad_cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
@@ -395,6 +532,7 @@ puts $handle [format "%-12s %d" hold_buffers [llength $hold_buffers]]
 puts $handle [format "%-12s %.1f" hold_area_um2 $hold_area]
 puts $handle [format "%-12s %.1f" hold_area_pct [expr {100.0 * $hold_area / $cell_area}]]
 puts $handle [format "%-12s %d" skew_pads $skew_pads]
+puts $handle [format "%-12s %d" port_buffers $port_buffers_moved]
 close $handle
 report_to cts_area.txt {report_design_area}
 

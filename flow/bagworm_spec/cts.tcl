@@ -410,7 +410,15 @@ dict for {slot budget} $engine_budgets {
   lappend engine_clock_pins [get_pins [dict get $budget instance]/$engine_clock_pin]
 }
 set engine_latency [mean [lmap budget [dict values $engine_budgets] {dict get $budget engine_latency_ps}]]
-set register_target [expr {[mean [arrivals $engine_clock_pins]] + $engine_latency}]
+# The engine pins route later than this stage estimates them: in R19 they were estimated at
+# 269.1 to 269.5 ps and routed at 278.1 to 295.9 ps (SS), and the ECO now brings all eight to
+# the latest. The engine's registers lie from 22 ps before to 13 ps after their mean (its
+# trimmed tree, routed), the core flops from 12 ps before to about 31 ps after their target
+# (the trim's floor, and the long-leaf buffers). The core flops' range sits inside the
+# engines' as far as it can where their target lies 14 ps before the engines' routed
+# register mean, so the target is the estimate plus 27 - 14 = 13 ps.
+set register_shift 13.0                         ;# ps, see above
+set register_target [expr {[mean [arrivals $engine_clock_pins]] + $engine_latency + $register_shift}]
 # The delay buffers are of the tree's own threshold voltage, so that they scale with it from
 # corner to corner.
 set pad_cell BUFx4_ASAP7_75t_SL
@@ -474,6 +482,142 @@ foreach inst $clock_structure {
   $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
+
+# REACH BUFFERS
+# LONG LEAVES hangs each reach buffer where its output comes nearest its leaf's, before the
+# delay buffers above set each group's mean. On R19's placement the reach buffers' flops then
+# lay 20 to 42 ps after the core flop target, the late end of the core flops (clk_reach9,
+# the sample registers, at target + 41.5 ps). So each reach buffer is hung again, on its net
+# or on a buffer's net up to five stages above it, wherever the mean of the flops that it
+# reaches comes nearest the target. In a trial on the same placement that hung them by their
+# direct loads, clk_reach4 to 18 came within 1.5 to 26.6 ps of the target; clk_reach0 to 3,
+# whose direct loads are the band gates' delay buffers, were hung on the band gates' tree
+# root by mistake, which the flops that they reach now prevent.
+set reach_moves 0
+foreach inst $clock_structure {
+  set name [$inst getName]
+  if {![regexp {^clk_reach[0-9]+$} $name]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  # The flops that it reaches, through the delay buffers and gates that some reach buffers
+  # drive (clk_reach0 to 3 drive the band's gates).
+  set sinks [tap_flops $name]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set current [$input getNet]
+  set candidates [list $current]
+  set up $current
+  while {[llength $candidates] < 6} {
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [[$driver getInst] getName] in $trunk_names} {
+      break
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    if {$up eq "NULL" || [$up getFirstOutput] eq "NULL" || ![is_repeater [[$up getFirstOutput] getInst]]
+        || [[[$up getFirstOutput] getInst] getName] in $trunk_names} {
+      break
+    }
+    lappend candidates $up
+  }
+  set best {}
+  foreach candidate $candidates {
+    $input disconnect
+    $input connect $candidate
+    estimate_parasitics -placement
+    set error [expr {abs([mean [arrivals $sinks]] - $register_target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $candidate $error]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  if {[lindex $best 0] ne $current} {
+    incr reach_moves
+  }
+  puts [format "%s: on %s, its flops %.1f ps from the target" $name [[lindex $best 0] getName] [lindex $best 1]]
+}
+estimate_parasitics -placement
+
+# TRIM
+# The delay buffers set each group's mean, but the tree builder leaves the flops within a
+# group far apart: in R19 the core flops spread from 454 to 504 ps at the clock-tree stage,
+# and the earliest of them, the stream's output registers behind their clock gate, were the
+# early end of the skew over both levels (131.1 ps, routed) and of the stream outputs' hold
+# at FF (-4.7 ps). The engine's own tree is trimmed to a window of its registers, so the
+# core flops are brought into a window round the engines' register arrival here: a subtree
+# whose mean lies more than half a delay buffer after it skips one of its delay buffers,
+# then every subtree with a flop below the window takes a delay buffer at its input as long
+# as its latest flop stays inside, and a leaf's early flops take one of their own. The trunk
+# to the engine pins takes none.
+set trim_pad_delay 14.0                         ;# ps, a delay buffer before it is measured
+set trim_below 12.0                             ;# ps under the engines' register arrival
+set trim_above 14.0                             ;# ps over it
+set trim_rounds 6
+# Advancing (a late subtree skipping a buffer that feeds it) is left out here. Skipping the
+# delay buffers of REGISTER ARRIVAL removed eleven of them from the gates' chains, lowered the
+# mean by 2 ps without touching the late end, and the timer's next hold search then failed
+# (signal 11 once, STA-0511 once). Skipping the tree builder's buffers put their loads on the
+# clock gates' outputs and took whole gate trees to 580 to 600 ps.
+set advance_rounds 0
+set advance_pattern {^$}
+set trim_buffer_cell BUFx2_ASAP7_75t_SL         ;# ahead of a clock buffer or gate
+set trim_sink_cell BUFx4_ASAP7_75t_SL           ;# driving a leaf's early flops
+set ::trim_protected {}
+foreach inst $clock_structure {
+  if {[regexp {^clk_(root|trunk[0-9]+|branch[0-9]+|leaf[0-9]+)$} [$inst getName]]} {
+    lappend ::trim_protected [$inst getName]
+  }
+}
+source $::env(FLOW_DIR)/clock_trim.tcl
+
+set trim_sinks [flop_clock_pins clk]
+set trim_root_net [[$block findBTerm clk] getNet]
+set trim_report [list [sink_summary "before" $trim_sinks]]
+for {set round 0} {$round < $advance_rounds} {incr round} {
+  set before $advanced
+  set ::trim_spans [dict create]
+  subtree_span $trim_root_net
+  advance_net $trim_root_net $register_target
+  remove_unloaded
+  estimate_parasitics -placement
+  lappend trim_report "[sink_summary "advance $round" $trim_sinks]  subtrees advanced [expr {$advanced - $before}]"
+  if {$advanced == $before} {
+    break
+  }
+}
+set trim_floor [expr {$register_target - $trim_below}]
+set trim_ceiling [expr {$register_target + $trim_above}]
+for {set round 0} {$round < $trim_rounds} {incr round} {
+  set before $trim_pads
+  set ::trim_spans [dict create]
+  subtree_span $trim_root_net
+  trim_net $trim_root_net $trim_floor $trim_ceiling
+  detailed_placement
+  foreach inst $clock_structure {
+    $inst setPlacementStatus FIRM
+  }
+  estimate_parasitics -placement
+  lappend trim_report "[sink_summary "trim $round" $trim_sinks]  buffers added [expr {$trim_pads - $before}]"
+  if {$trim_pads == $before} {
+    break
+  }
+}
+set handle [open $report_dir/cts_trim.txt w]
+puts $handle "Late clock arrival at SS (ps) over the core flops, estimated from placement."
+puts $handle [format "Window %.1f to %.1f ps round the engines' register arrival (%.1f ps); %d subtrees advanced, %d delay buffers added." \
+  $trim_floor $trim_ceiling $register_target $advanced $trim_pads]
+puts $handle [join $trim_report "\n"]
+puts $handle "\nEarliest leaves after trimming: driver, cell, flops, earliest and latest flop (ps)"
+foreach row [lrange [lsort -real -index 3 [leaf_rows $trim_sinks 100000]] 0 11] {
+  puts $handle [format "%-44s %-22s %4d %7.1f %7.1f" {*}$row]
+}
+puts $handle "\nLatest leaves after trimming"
+foreach row [leaf_rows $trim_sinks 12] {
+  puts $handle [format "%-44s %-22s %4d %7.1f %7.1f" {*}$row]
+}
+close $handle
 
 # SCAN HOPS
 # A chain that steps from a register of the band or a gate to one behind the trunk (a spine
@@ -653,7 +797,7 @@ puts $handle [latency_row "  gated" $gated_pins]
 puts $handle [latency_row "fabric flops" [flop_clock_pins hclk]]
 puts $handle ""
 puts $handle [format "%-32s %6.1f" "engine latency, budgeted" $engine_latency]
-puts $handle [format "%-32s %6.1f" "engine registers, budgeted" $register_target]
+puts $handle [format "%-32s %6.1f" "core flop target" $register_target]
 puts $handle [format "%-32s %6.1f" "core flops, mean" [mean [arrivals $core_flop_pins]]]
 set register_times [concat [arrivals $core_flop_pins] [lmap time [arrivals $engine_clock_pins] {expr {$time + $engine_latency}}]]
 puts $handle [format "%-32s %6.1f" "core flops and engines, spread" [spread $register_times]]
@@ -661,6 +805,7 @@ puts $handle [format "%-32s %6.1f" "core flops and engines, latest" [tcl::mathfu
 set clock_slews [lmap pin [concat $core_flop_pins [flop_clock_pins hclk]] {get_property $pin slew_max_rise}]
 puts $handle [format "%-32s %6.1f" "flop clock slew, worst" [tcl::mathfunc::max {*}$clock_slews]]
 puts $handle [format "%-32s %6d" "clock buffers beyond leaves" $reach_buffers]
+puts $handle [format "%-32s %6d" "  hung again for the target" $reach_moves]
 puts $handle [format "%-32s %6d" "scan hops behind the trunk" [llength $scan_hops]]
 puts $handle [format "%-32s %6d" "  with delay cells" [dict size $delayed_hops]]
 puts $handle [format "%-32s %6d" "  delay cells" $scan_delays]

@@ -8,6 +8,8 @@ source $::env(FLOW_DIR)/eco_common.tcl
 source $::env(FLOW_DIR)/bagworm_spec/eco_wires.tcl
 
 # INCREMENTAL ECO
+# 0. Engine clock pins: slower threshold-voltage flavours on the early half's branch and leaf
+#    buffers, until the eight engine pins lie within 4 ps on the extracted wires.
 # 1. Setup: faster threshold-voltage flavours on the failing paths (as eco_vt.tcl).
 # 2. Hold: slower flavours on the short paths, where the cell's setup slack allows.
 # 3. Slew: a net whose far loads break the slew limit gets a buffer that drives them, at the
@@ -17,7 +19,8 @@ source $::env(FLOW_DIR)/bagworm_spec/eco_wires.tcl
 #    in a session of their own (eco_route_touched.tcl), from a DEF in which every other net is
 #    held as fixed special wiring: this OpenROAD build stops with signal 11 at the end of
 #    detailed_route when it holds nets so in a session that read an .odb (E16). Their wires
-#    come back into this session.
+#    come back into this session. The router's checker then judges their area, and the nets
+#    that its markers name are routed again, up to six rounds.
 # Flavours share their layout and pins, so the swaps move no cell and change no wire.
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
@@ -25,7 +28,26 @@ extract_corners $eco_dir/before.spef
 set found [dict remove [faults] port_buffers]
 write_report before $found w
 report_eco_timing eco_before.txt {report_tns -max -digits 1}
-if {![any_fault $found {setup_fault hold_fault electrical antenna router_markers}]} {
+# The engine clock pins' arrival on the extracted wires. The tree prices its trunk on M5 and
+# balances the two halves of the engine rows to within a picosecond, but the router lays the
+# halves on different layers: in R19 clk_branch149's net ran 58 um on M5 and 58 um on M7 and
+# clk_branch381's 116 um on M7, and engines 0, 1, 4 and 5 were clocked 16 to 18 ps after
+# engines 2, 3, 6 and 7 (the late side of the skew over both levels).
+if {![info exists engine_clock_pin]} {
+  set engine_clock_pin clk                      ;# the engine's clock port
+}
+set engine_pins {}
+dict for {slot budget} $engine_budgets {
+  lappend engine_pins [get_pins [dict get $budget instance]/$engine_clock_pin]
+}
+proc pin_spread {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+set pin_window 4.0                              ;# ps over the eight engine pins
+set pin_spread_before [pin_spread $engine_pins]
+dict set found engine_pin_spread_ps [format %.1f $pin_spread_before]
+if {![any_fault $found {setup_fault hold_fault electrical antenna router_markers}] && $pin_spread_before <= $pin_window} {
   keep_routed_database
   exit
 }
@@ -74,6 +96,77 @@ foreach net [$block getNets] {
 set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $global_route_top_layer 1.0
 global_route -start_incremental
+
+# 0. ENGINE CLOCK PINS
+# The early half's clock buffers take slower threshold-voltage flavours: first the branch
+# buffers, one step at a time and each where it narrows the eight pins' spread most; then
+# each engine's leaf buffer, one step at a time while that brings its pin nearer the latest
+# pin without passing it. A flavour keeps the cell's layout and pins, so no wire changes.
+proc engine_pin_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+proc try_flavour {name flavour} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$flavour] 0]
+}
+set clock_swaps {}
+set branches {}
+foreach pin $engine_pins {
+  set leaf [engine_pin_driver $pin]
+  set branch [get_full_name [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]] -filter "direction == output"]]]
+  if {[regexp {^clk_branch[0-9]+$} $branch] && $branch ni $branches} {
+    lappend branches $branch
+  }
+}
+for {set i 0} {$i < 6 && [pin_spread $engine_pins] > $pin_window} {incr i} {
+  set best {}
+  set spread_now [pin_spread $engine_pins]
+  foreach name $branches {
+    set master [get_property [get_cells $name] ref_name]
+    set slower [slower_flavour $master]
+    if {$slower eq ""} {
+      continue
+    }
+    try_flavour $name $slower
+    set spread [pin_spread $engine_pins]
+    try_flavour $name $master
+    if {$spread < $spread_now - 0.5 && ($best eq "" || $spread < [lindex $best 3])} {
+      set best [list $name $master $slower $spread]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best name master slower spread
+  try_flavour $name $slower
+  lappend clock_swaps "$name:$master>$slower"
+  puts [format "engine clock pins: %s to %s, spread %.1f ps" $name $slower $spread]
+}
+foreach pin $engine_pins {
+  set leaf [get_full_name [engine_pin_driver $pin]]
+  if {![regexp {^clk_leaf[0-9]+$} $leaf]} {
+    continue
+  }
+  while {1} {
+    set latest [tcl::mathfunc::max {*}[lmap other $engine_pins {get_property $other arrival_max_rise}]]
+    set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+    set master [get_property [get_cells $leaf] ref_name]
+    set slower [slower_flavour $master]
+    if {$gap <= $pin_window / 2 || $slower eq ""} {
+      break
+    }
+    try_flavour $leaf $slower
+    set gap_after [expr {$latest - [get_property $pin arrival_max_rise]}]
+    if {$gap_after < -0.5 || abs($gap_after) >= abs($gap)} {
+      try_flavour $leaf $master
+      break
+    }
+    lappend clock_swaps "$leaf:$master>$slower"
+    puts [format "engine clock pins: %s to %s, %.1f ps before the latest pin" $leaf $slower $gap_after]
+  }
+}
+set pin_spread_after [pin_spread $engine_pins]
 
 # 1. SETUP
 if {[dict get $found setup_fault]} {
@@ -422,12 +515,17 @@ proc touched_markers {touched report category} {
   return $found
 }
 
+# The first round routes every touched net; each later round routes again only the nets that
+# the check's markers name, touched or held, with the rest held. In R19 every round routed the
+# whole growing set again, and the markers on it went 5, 3, 10 and 4 in four rounds.
+set route_rounds 6
 set routed_nets {}
 set rounds 0
 set left {}
-while {[dict size $touched] > 0} {
+set route_now $touched
+while {[dict size $route_now] > 0} {
   incr rounds
-  foreach name [dict keys $touched] {
+  foreach name [dict keys $route_now] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -435,7 +533,7 @@ while {[dict size $touched] > 0} {
   }
   write_def $eco_dir/patched.def
   set handle [open $eco_dir/touched.txt w]
-  puts $handle [join [dict keys $touched] "\n"]
+  puts $handle [join [dict keys $route_now] "\n"]
   close $handle
   set ::env(ECO_DEF) $eco_dir/patched.def
   set ::env(ECO_TOUCHED) $eco_dir/touched.txt
@@ -443,24 +541,35 @@ while {[dict size $touched] > 0} {
   file delete -force $eco_dir/touched_wires.txt
   exec openroad -no_init -no_splash -threads $flow_threads -exit \
     $::env(FLOW_DIR)/bagworm_spec/eco_route_touched.tcl >& $build_dir/logs/eco_route_touched_$rounds.log
-  set routed_nets [read_wires $eco_dir/touched_wires.txt]
+  set this_round [read_wires $eco_dir/touched_wires.txt]
+  foreach net $this_round {
+    if {$net ni $routed_nets} {
+      lappend routed_nets $net
+    }
+  }
   set left [touched_markers $touched $report_dir/eco_check_$rounds.rpt eco_check_$rounds]
   set more 0
+  set route_now [dict create]
   foreach marker $left {
     foreach source $marker {
-      if {[regsub {^net:} $source {} name] && ![dict exists $touched [regsub -all {\\} $name {}]]} {
-        set name [regsub -all {\\} $name {}]
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched $name 1
-          incr more
-        }
+      if {![regsub {^net:} $source {} name]} {
+        continue
+      }
+      set name [regsub -all {\\} $name {}]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      dict set route_now $name 1
+      if {![dict exists $touched $name]} {
+        dict set touched $name 1
+        incr more
       }
     }
   }
-  add_report_line [format "  %-16s %d: %d nets routed, %d markers on them, %d held nets added" route_round \
-    $rounds [llength $routed_nets] [llength $left] $more]
-  if {$more == 0 || $rounds == 4} {
+  add_report_line [format "  %-16s %d: %d nets routed, %d markers on the touched nets, %d held nets added" \
+    route_round $rounds [llength $this_round] [llength $left] $more]
+  if {[llength $left] == 0 || $rounds == $route_rounds} {
     break
   }
 }
@@ -488,6 +597,8 @@ foreach name [dict keys $prints_before] {
 add_report_line edits
 add_report_line [format "  %-16s %d" swapped_cells $swapped_cells]
 add_report_line [format "  %-16s %d %s" hold_swaps [llength $hold_swaps] $hold_swaps]
+add_report_line [format "  %-16s %d %s" clock_swaps [llength $clock_swaps] $clock_swaps]
+add_report_line [format "  %-16s %.1f to %.1f ps" engine_pin_spread $pin_spread_before $pin_spread_after]
 add_report_line [format "  %-16s %d %s" restored_wires [llength $restored] $restored]
 add_report_line [format "  %-16s %d %s" slew_buffers [llength $buffered] $buffered]
 add_report_line [format "  %-16s %d %s" routed_nets [llength $routed_nets] [lmap net $routed_nets {$net getName}]]

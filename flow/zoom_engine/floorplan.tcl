@@ -80,10 +80,13 @@ foreach inst [$block getInsts] {
 
 # PORT REGISTERS
 # The registers behind the ports stand in a band along the pin edge: in front of u_acc's
-# pins and in the rows above and below it.
+# pins and in the rows above and below it. A register whose input passes one gate first (the
+# synchronous reset's AND in front of u_integrator's access_valid and ready) stands there
+# too, with its gate: left out, access_valid's was placed 108 um from cfg_valid's pin, and
+# with the clock tree trimmed the path missed its share by 15.9 ps (routed, SS).
 set acc_x0 [microns [[[macro_of u_acc] getBBox] xMin]]
 set band [list [expr {$acc_x0 - $pin_edge_halo - $port_register_depth}] $core_y0 $core_x1 $core_y1]
-set port_register_count [place_in_region port_registers $band [port_registers]]
+set port_register_count [place_in_region port_registers $band [port_registers 1]]
 puts "Port registers in the pin band: $port_register_count"
 
 # PINS

@@ -11,7 +11,7 @@ dict set budget orientation R0
 dict set budget pin_arrival_ps 270.0
 dict set budget pin_arrival_window_ps 15.0      ;# over all eight engine pins
 dict set budget pin_driver BUFx2_ASAP7_75t_R    ;# the slew that the engine's constraints assume
-dict set budget engine_latency_ps 204.0         ;# the routed engine's mean at sign-off (run R10)
+dict set budget engine_latency_ps 210.5         ;# R20 engine, routed SS: 225.0 ps from its port less 14.5 ps (R19)
 dict set budget engine_spread_ps 40.0
 dict set budget register_match_ps 40.0          ;# the top's mean register arrival against pin plus latency
 
