@@ -248,3 +248,91 @@ remaining spread is inside the tree builder's subtrees (up to 33 ps in the
 readout gate's) and in the free registers' tree, whose leaves lost their gate
 loads after it was built. With 201 ps in the engine the top keeps 394 ps of
 the 595 ps insertion limit.
+
+Trim of the engine's tree (T1 to T6, R20)
+-----------------------------------------
+
+The flat skew check over both levels took about 50 ps of its 100 from the
+5% derates on both sides, so the late arrivals over both levels must lie
+within about 50 ps. R18's engine alone spread its flops and SRAM clock pins
+over 50.3 ps (201.4 to 251.7 ps from its port, routed SS, mean 219.2 ps;
+our own timer on the final SPEF). The clock-tree stage now trims the tree
+(``flow/clock_trim.tcl``, section TRIM of ``flow/cts.tcl``): a subtree whose
+mean lies more than half a delay buffer after the mean of all sinks skips a
+delay buffer of the balancing that feeds it, then a subtree with a sink more
+than 28 ps below the latest sink takes a delay buffer at its input while its
+own latest sink stays below the latest, and a leaf's early sinks take one of
+their own. Figures from placement are estimates; trials T1, T2, T4 and T5
+ran the clock-tree stage alone on the engine's placement of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Late arrivals at SS, ps (spread, mean)
+     - Outcome
+   * - T1
+     - padding only, no skipping
+     - spread 39.3 after repair, mean 27 ps later
+     - the mean left the latency budget's 25 ps; not kept
+   * - T2
+     - skipping, then padding
+     - 224.5-285.3 (60.8, 242.4) to 237.8-265.6 (27.8, 255.2)
+     - built to the end as T3
+   * - T3
+     - T2 through route, ECO and final (previous session, not committed)
+     - routed: 210.8-246.1 (35.3, 232.9)
+     - setup -15.9 ps after the ECO, ``cfg_valid`` into
+       ``u_integrator.access_valid_reg``: the register stood 108 um from its
+       pin, behind the synchronous reset's AND, and its clock pads stopped
+       at the trimmed tree's latest sink
+   * - T4
+     - the failing input paths' cells moved beside their pins, before the
+       pads
+     - as T2
+     - the four moved registers met hold only with two hold buffers each;
+       setup -18.9 ps; not kept
+   * - T5
+     - skipping by the buffer's timed delay, buffers left without loads
+       removed after the walk
+     - 224.5-285.3 to 232.1-260.5 (28.4, 246.1)
+     - setup -16.3 ps on the same path; the move of T4 with a hold guard
+       moved nothing
+   * - T6
+     - buffers removed with the resizer's ``remove_buffers`` or the timer's
+       ``delete_instance``
+     -
+     - the next ``estimate_parasitics`` stopped on EST-0104; the database
+       removal of T5 stays
+   * - R20
+     - T5, and the floorplan keeps a register behind one gate from its pin
+       in the pin band (4 cells more: ``access_valid`` and ``ready`` with
+       their ANDs), and a failing input path's pin buffer moves beside the
+       pin (3 moved)
+     - 207.4-271.0 (63.6, 241.4) to 222.9-260.7 (37.8, 247.8) at the
+       clock-tree stage, setup +1.6 ps there; routed 197.0-241.4 (44.4,
+       225.0)
+     - route setup -4.2 ps, ECO -0.1 ps (below); ``SIGNOFF PASS
+       zoom_engine``, setup +5.2 ps, hold +0.07 ps
+
+R20's engine, routed (``make engine-abstract`` at 8 threads from the
+floorplan, the flow of commit bc9e20c):
+
+- The spread of the late arrivals fell from 50.3 ps (R18) to 44.4 ps, not to
+  the 28 ps window: the earliest sink, at 197.0 ps, is a single register on
+  ``clknet_4_14_0_transform_clk``, a net of the transform gate's tree with
+  12 other loads, which the trim leaves alone (a single early sink on a net
+  takes no buffer of its own). Without it the earliest is 207.1 ps (SRAM
+  ``u_acc``).
+- The latest sinks are the readout gate's registers (239 to 241 ps), among
+  them the ``rdo_data`` output registers. The trim put one delay buffer
+  ahead of the readout gate's delay chain, since the gate's earliest
+  register lay below the window, and so took its output registers 22 ps
+  after the mean: the route stage left ``rdo_data[28]`` at -4.2 ps and the
+  ECO at -0.1 ps (its cells are SLVT already). The trim does not know that
+  an output register wants an early clock; a subtree with an output
+  register should take no delay buffer (not written, not run).
+- The mean rose from 219.2 ps to 225.0 ps from the port, so the top's
+  budgets now carry 210.5 ps of engine latency (225.0 ps less the 14.5 ps
+  between the standalone figure and the flat one that R19 showed).

@@ -839,6 +839,52 @@ views.
        over both levels, 122.2 ps
      -
      - R18: ``make signoff`` after the check rounds
+   * - R19
+     - both
+     - ``make signoff`` from an empty build folder at ce025d2 (clean clone);
+       the session ended in the top's last sign-off check
+     - +10.1 (flat, SS)
+     - 0.0
+     - -4.7 (flat, FF)
+     -
+     - engine ``SIGNOFF PASS``; top routing fails on 5 corner-spacing
+       markers, every other printed check passes; skew 131.1 ps
+     -
+     - R19: ``make signoff`` from an empty build folder
+   * - T3
+     - ``zoom_engine``
+     - the tree trimmed (skipping, then padding), clock-tree stage to final
+       on R18's placement (not committed)
+     - -15.9
+     - -15.9
+     - +8.2
+     -
+     - 0 markers; sinks 210.8-246.1 ps routed (R18 201.4-251.7)
+     -
+     - Trim of the engine's tree (T1 to T6, R20)
+   * - R20e
+     - ``zoom_engine``
+     - ``make engine-abstract`` from the floorplan at bc9e20c: trimmed tree,
+       one-gate port registers in the pin band, pin buffers moved
+     - -0.1 (ECO)
+     -
+     - +0.1 (ECO)
+     -
+     - ``SIGNOFF PASS`` (setup +5.2, hold +0.07, sign-off); sinks
+       197.0-241.4 ps routed
+     -
+     - Trim of the engine's tree (T1 to T6, R20)
+   * - C20a-g
+     - ``bagworm_spec``
+     - clock-tree stage alone on R19's placement: the core flops trimmed
+       round their target
+     -
+     -
+     -
+     -
+     - core flops 461.7-526.2 to 477.4-526.3 ps (C20g, estimate)
+     -
+     - Trim of the core flops (C20a to C20g)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

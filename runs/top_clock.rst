@@ -457,3 +457,68 @@ Not checked
   arrivals scaled by 0.95/1.05). They are estimates, not timing runs.
 * Every figure on an SRAM clock pin rests on the typical-only SRAM views
   and is an estimate.
+
+Trim of the core flops (C20a to C20g)
+-------------------------------------
+
+In R19 (from an empty folder) the skew over both levels was 131.1 ps at SS,
+between engine 1's SRAM clock pin (late) and the stream's output registers
+(early), and the same registers failed flat hold at FF by 4.7 ps: the core
+flops spread from 452.7 to 511.3 ps (flat, routed), the engines' registers
+from 464.8 to 533.2 ps, engines 0, 1, 4 and 5 about 17 ps after the others.
+Trials C20a to C20g ran the top's clock-tree stage alone on R19's placement
+with R19's engine views (7 cores, 12 threads), so every figure below is an
+estimate from placement, of the core flops' late arrivals at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Core flops, ps (spread)
+     - Outcome
+   * - C20a
+     - trim as the engine's, skipping the delay buffers of REGISTER
+       ARRIVAL, buffers removed in the walk
+     - 455.6-506.5 (50.9) to 462.9-576.0 (113.1)
+     - signal 11 in the next timing update; a gate tree jumped 100 ps
+   * - C20b
+     - buffers removed after the walk
+     - to 464.3-506.1 (41.9)
+     - signal 11 in the scan hops' first hold search
+   * - C20c
+     - buffers removed by ``remove_buffers``
+     - as C20b
+     - STA-0511 in the same search
+   * - C20d
+     - no skipping, trim only (floor 12 ps under the target, ceiling
+       14 ps over it)
+     - to 464.6-506.1 (41.6)
+     - ran to the end of the trim and the scan hops; the late end is the
+       long-leaf buffers ``clk_reach*``
+   * - C20e
+     - skipping the tree builder's buffers where they keep other loads
+     - gate trees to 580-600 ps
+     - the skipped loads sat on the clock gates' outputs; stopped
+   * - C20f
+     - C20d with the target 13 ps later (see the section REGISTER ARRIVAL
+       of the script)
+     - 464.6-529.3 (64.7) to 477.4-529.3 (51.8)
+     - kept
+   * - C20g
+     - C20f with the reach buffers hung again for the target (by their
+       direct loads; now by the flops that they reach)
+     - 461.7-526.2 (64.5) to 477.4-526.3 (48.9)
+     - kept; the late end is gate ``_25576_``'s reach buffers and leaves,
+       26 to 39 ps after the target
+
+The ECO's balance of the engine clock pins was tried with our own timer on
+R19's final database and SS SPEF (not through the ECO stage): it swapped
+``clk_branch381`` to LVT and the leaves of engines 2, 3, 6 and 7 to LVT, and
+the eight pins went from 278.9-296.7 ps (spread 17.8 ps) to 294.8-296.8 ps
+(1.9 ps). The full stage with it runs first in R20.
+
+Not checked: no trial was routed; the late end inside gate ``_25576_``'s tree
+is not mended; the skipping of the balancing's buffers, which the engine
+uses, fails here for a reason we did not find (the timer's state after the
+removal).

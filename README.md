@@ -70,6 +70,25 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   by `make signoff`).
   R16 stays the release of record until a build from an empty folder
   repeats this.
+- Run R19, `make signoff` from an empty build folder in a clean clone of
+  ce025d2 (`runs/eco.rst`): `SIGNOFF PASS zoom_engine`; the top's sign-off
+  printed a pass for every check but `routing` (5 corner-spacing markers
+  that the ECO's check rounds did not clear in their four rounds) before
+  the session ended in its last check, so it printed no verdict. Flat
+  timing failed hold at FF by 4.7 ps on the stream's output registers, and
+  the skew over both levels read 131.1 ps. So the from-empty build does not
+  repeat R18.
+- After R19 (commit bc9e20c): both clock-tree stages trim their trees
+  (`flow/clock_trim.tcl`), the engine keeps its one-gate port registers in
+  the pin band, the top aims its core flops 13 ps later and hangs its reach
+  buffers again, and the top's ECO balances the eight engine clock pins by
+  threshold-voltage flavours and routes again only the nets that its
+  check's markers name (`runs/engine_cts.rst`, `runs/top_clock.rst`). R20's
+  engine, built from its floorplan with them, spreads its sinks over 44.4 ps
+  (R18: 50.3 ps) and gives `SIGNOFF PASS zoom_engine` (28 passed; setup
+  +5.2 ps at SS, hold +0.07 ps at FF, sign-off's figures). R20's top was
+  started from its floorplan at the end of this session; its figures are
+  not in this state.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -101,7 +120,7 @@ final outputs of both levels.
 | Core clock, hold at FF, engine | slack >= 0 | +8.2 ps (sign-off) | R16, 274bec6 |
 | Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup -88.3 ps at SS (TT +90.7, FF +162.3), hold -11.1 ps at SS, -6.9 ps at FF (TT +3.5) (sign-off) | R16, 274bec6 |
 | Flat timing across both levels, SS, TT and FF, `func` and `shift` | slack >= 0 | setup -88.3 ps (`func`), +357.9 ps (`shift`); hold -11.1 ps at SS, -6.9 ps at FF (`runs/flat_timing.rst`) | R16, 274bec6 |
-| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 127.3 ps | R16, 274bec6 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | 127.3 ps (R18 122.2 ps on D6's build, R19 131.1 ps from an empty folder at ce025d2) | R16, 274bec6 |
 | Insertion delay | <= 595 ps | 529.7 ps | R16, 274bec6 |
 | Engine latency within 25 ps of its budget, every slot | budget 204 ps | 204.5 to 204.9 ps | R16, 274bec6 |
 | Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 364.5 ps, at a reach buffer of the top's tree) | R16, 274bec6 |
@@ -172,11 +191,28 @@ Open, in `signoff/pending` or below:
   or resized, every other wire unchanged, no untouched net left to route)
   have not been seen to fail. Its hold step swapped 85 cells to slower
   flavours for a 5 ps margin, 74 of them scan flops.
-- No build from an empty folder has run with the present clock-tree,
-  route and ECO stages; the done-when of the closure work (one `make
-  signoff` from an empty folder with every check passing) is open.
+- The done-when of the closure work (one `make signoff` from an empty
+  folder with every check passing) is open: R19, from an empty folder at
+  ce025d2, failed the top's routing (5 markers), flat hold at FF (-4.7 ps)
+  and the skew (131.1 ps). No build from an empty folder has run with the
+  flow of bc9e20c.
+- R20's engine (bc9e20c) passes sign-off with little margin: its hold
+  slack is +0.07 ps, and on the flow's own extraction its ECO ended at setup
+  -0.1 ps on `rdo_data[28]` (sign-off reads +5.2 ps): the trim put a delay buffer ahead
+  of the readout gate, whose output registers then clock 22 ps after the
+  mean; a subtree with an output register should take none (not written).
+  Its earliest sink is a single register on a mid-tree net of the transform
+  gate (197.0 ps), which the trim leaves alone.
+- The top's trim cannot skip buffers: skipping the delay buffers of its
+  register arrival broke the timer's state in three trials (signal 11 or
+  STA-0511, cause not found), and skipping the tree builder's buffers
+  overloaded the clock gates. Its late end, gate `_25576_`'s reach buffers
+  and leaves, stays 26 to 39 ps after the target (estimate).
 - Skew over both levels, 127.3 ps against 100 (R16); D5 123.8 ps, D6
-  122.2 ps, R17 and R18 122.3 ps. The earliest top flops arrive at 452 ps
+  122.2 ps, R17 and R18 122.3 ps, R19 (from an empty folder) 131.1 ps, with
+  the engine pins of R19 at 278.1 to 295.9 ps. The text below describes R18;
+  bc9e20c acts on each cause named (trim at both levels, the ECO's pin
+  balance), with no routed top yet. The earliest top flops arrive at 452 ps
   at SS, and the engines' SRAM clock pins up to 524 ps. Engines 0, 1, 4
   and 5 get their clock 15 to 18 ps after engines 2, 3, 6 and 7, through a
   branch buffer that also drives the spine's chain; their drivers are SLVT
