@@ -885,6 +885,17 @@ views.
      - core flops 461.7-526.2 to 477.4-526.3 ps (C20g, estimate)
      -
      - Trim of the core flops (C20a to C20g)
+   * - R20t
+     - ``bagworm_spec``
+     - ``make signoff`` at bc9e20c on R20's engine, top from its floorplan:
+       clock-tree stage
+     - +1.7
+     - 0.0
+     - +3.6
+     -
+     - core flops 481.6-522.7 ps (R19's stage 453.5-504.1 ps), estimate
+     -
+     - Trim of the core flops (C20a to C20g)
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

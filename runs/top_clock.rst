@@ -522,3 +522,12 @@ Not checked: no trial was routed; the late end inside gate ``_25576_``'s tree
 is not mended; the skipping of the balancing's buffers, which the engine
 uses, fails here for a reason we did not find (the timer's state after the
 removal).
+
+R20's clock-tree stage (``make signoff`` at bc9e20c, on R20's engine views,
+12 threads; estimates from placement): engine pins 268.7 to 269.0 ps; core
+flop target 493.8 ps (pins, 210.5 ps of engine latency and 13 ps); the trim
+took the core flops from 479.8-521.5 ps to 483.7-521.5 ps with one delay
+buffer, and five reach buffers were hung again. After repair the core flops
+lie from 481.6 to 522.7 ps (41.1 ps; R19's stage: 453.5 to 504.1 ps,
+50.6 ps), their mean at 499.9 ps; setup +1.7 ps and hold +3.6 ps at this
+stage (``cts_latency.txt``, ``cts_timing.txt``).

@@ -86,9 +86,11 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   check's markers name (`runs/engine_cts.rst`, `runs/top_clock.rst`). R20's
   engine, built from its floorplan with them, spreads its sinks over 44.4 ps
   (R18: 50.3 ps) and gives `SIGNOFF PASS zoom_engine` (28 passed; setup
-  +5.2 ps at SS, hold +0.07 ps at FF, sign-off's figures). R20's top was
-  started from its floorplan at the end of this session; its figures are
-  not in this state.
+  +5.2 ps at SS, hold +0.07 ps at FF, sign-off's figures). R20's top, built
+  from its floorplan on that engine, reached its clock-tree stage with the
+  core flops at 481.6 to 522.7 ps (R19's stage: 453.5 to 504.1 ps,
+  estimates from placement); its route, ECO and sign-off were still running
+  when this state was written, so it has no routed figure here.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
@@ -225,6 +227,12 @@ Open, in `signoff/pending` or below:
   its flops, which means a new engine build. The top also drives each
   engine's `clk` pin with a `BUFx2_ASAP7_75t_SL` where the budget and the
   engine's constraints assume `BUFx2_ASAP7_75t_R` (`runs/handoff/budgets`).
+- Figures that bc9e20c rests on and that no routed top has tested: the
+  budgets' engine latency of 210.5 ps takes R19's 14.5 ps between the
+  engine's standalone and flat latency; the core flop target's 13 ps
+  comes from R19's routed pin arrivals and R20's engine; the ECO's pin
+  balance was timed on R19's parasitics alone, not on the boundary paths
+  that it moves.
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
 
