@@ -97,6 +97,18 @@ set_routing_layers -signal $min_routing_layer-$global_route_top_layer -clock $mi
 set_global_routing_layer_adjustment $global_route_top_layer 1.0
 global_route -start_incremental
 
+# The next slower threshold-voltage flavour of a cell, or "" (steps 0 and 2).
+proc slower_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$next] eq ""} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+
 # 0. ENGINE CLOCK PINS
 # The early half's clock buffers take slower threshold-voltage flavours: first the branch
 # buffers, one step at a time and each where it narrows the eight pins' spread most; then
@@ -176,17 +188,6 @@ if {[dict get $found setup_fault]} {
 # 2. HOLD
 # The timer's path objects go stale once a cell changes (a first try stopped the session on
 # one), so each round reads its paths into names before it swaps anything.
-proc slower_flavour {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
-    return ""
-  }
-  set next [dict get {SL L L R R {}} $flavour]
-  if {$next eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$next] eq ""} {
-    return ""
-  }
-  return ${base}_ASAP7_75t_$next
-}
-
 # The worst setup slack through a cell's data pins, inputs too: a slower flop also needs more
 # setup time (a first try slowed a collector register that a scan path launched from, and its
 # own capture lost 8 ps).
