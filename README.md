@@ -90,7 +90,10 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   from its floorplan on that engine, reached its clock-tree stage with the
   core flops at 481.6 to 522.7 ps (R19's stage: 453.5 to 504.1 ps,
   estimates from placement); its route, ECO and sign-off were still running
-  when this state was written, so it has no routed figure here.
+  when this state was written, so it has no routed figure here. The top's
+  route stage takes about three hours at its 12 threads (R19: 2 h 55 min,
+  most of it the repair before global routing on one thread), so R20's top
+  resumes from its route stage in the next session.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
