@@ -92,7 +92,8 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   estimates from placement); its route, ECO and sign-off were still running
   when this state was written, so it has no routed figure here. The top's
   route stage takes about three hours at its 12 threads (R19: 2 h 55 min,
-  most of it the repair before global routing on one thread), so R20's top
+  beside the engine's sign-off; R20's spent its first hour in the steps
+  before global routing, at about one core), so R20's top
   resumes from its route stage in the next session.
 
 Every miss stands in `signoff/pending` and in the table below, with its
