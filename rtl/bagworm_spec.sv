@@ -801,6 +801,9 @@ module bagworm_spec (
   logic [7:0]  applied_seq_held;
   logic [1:0]  applied_tag_held;
   logic [7:0]  overrun_events;
+  logic        settings_settled;
+  logic        settings_reset_owed;
+  logic        settings_reset_load;
 
   register_file u_register_file (
     .hclk             (hclk),
@@ -812,6 +815,9 @@ module bagworm_spec (
     .read_data        (read_data),
     .commit_perform   (commit_perform),
     .commit_in_flight (commit_in_flight),
+    .settled          (settings_settled),
+    .reset_owed       (settings_reset_owed),
+    .reset_load       (settings_reset_load),
     .committed_chan   (committed_chan),
     .committed_shift  (committed_shift),
     .committed_integ  (committed_integ),
@@ -838,7 +844,10 @@ module bagworm_spec (
     .in_flight           (commit_in_flight),
     .core_acknowledge    (settings_acknowledge),
     .core_applied_toggle (applied_toggle),
-    .applied_event       (applied_event)
+    .applied_event       (applied_event),
+    .settled             (settings_settled),
+    .reset_owed          (settings_reset_owed),
+    .reset_load          (settings_reset_load)
   );
 
   settings_crossing_core u_settings_core (

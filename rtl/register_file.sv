@@ -11,6 +11,9 @@ module register_file (
   output logic [31:0] read_data,
   input  logic        commit_perform,
   input  logic        commit_in_flight,
+  input  logic        settled,
+  input  logic        reset_owed,
+  input  logic        reset_load,
 
   // committed set, held while the settings request is high
   output logic [31:0] committed_chan,
@@ -71,18 +74,19 @@ module register_file (
     overrun_next = (overrun & ~overrun_clear) | overrun_events;
   end
 
-  // A commit sets the pending bit. An applied set clears it only when it carries the tag of the
-  // latest commit, because a set stored before that commit may still be applied meanwhile.
+  // A commit, the core-in-reset flag and hresetn set the pending bit. An applied set clears it only
+  // when it carries the tag of the set sent last, because a set stored before may still be applied
+  // meanwhile. Until the reset set is loaded after hresetn, the tag is still the one from before.
   always_comb begin
     applied_seq_next = applied_seq;
     applied_pending_next = applied_pending;
     if (applied_event) begin
       applied_seq_next = core_applied_seq;
     end
-    if (applied_event && (core_applied_tag == committed_tag)) begin
+    if (applied_event && (core_applied_tag == committed_tag) && !reset_owed) begin
       applied_pending_next = 1'b0;
     end
-    if (commit_perform) begin
+    if (commit_perform || core_in_reset) begin
       applied_pending_next = 1'b1;
     end
   end
@@ -95,7 +99,7 @@ module register_file (
       shadow_integ <= INTEG_RESET;
       shadow_unity <= UNITY_RESET;
       applied_seq <= '0;
-      applied_pending <= 1'b0;
+      applied_pending <= 1'b1;
       overrun <= '0;
     end else begin
       shadow_chan <= shadow_chan_next;
@@ -109,19 +113,26 @@ module register_file (
   end
 
   // COMMITTED SET
+  // hresetn reaches the committed copy only through the reset load, once no set can still be taken.
+  // The reset set gets a new tag, so that a set from before the reset still pending in the core
+  // cannot clear the pending bit. While the core is in reset nothing is pending there, and the tag
+  // restarts at 0, which also gives it a known value from power-up.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (reset_load) begin
       committed_chan <= CHAN_RESET;
       committed_shift <= SHIFT_RESET;
       committed_integ <= INTEG_RESET;
       committed_unity <= UNITY_RESET;
-      committed_tag <= '0;
-    end else if (commit_perform) begin
+      committed_tag <= committed_tag + 2'd1;
+    end else if (commit_perform && hresetn) begin
       committed_chan <= shadow_chan;
       committed_shift <= shadow_shift;
       committed_integ <= shadow_integ;
       committed_unity <= shadow_unity;
       committed_tag <= committed_tag + 2'd1;
+    end
+    if (core_in_reset && settled) begin
+      committed_tag <= 2'd0;
     end
   end
 
