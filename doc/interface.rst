@@ -53,9 +53,11 @@ A reset of one domain leaves the other domain running:
   ready, so a receiver discards a packet cut short by a reset. The fabric side
   sees the core-in-reset flag, ends any waiting core-side access with ERROR,
   and sends its committed set again once the flag falls.
-* ``hresetn`` alone: the shadow registers, the committed copy and the status
-  bits return to their reset values. The fabric side then sends the committed
-  set (now the reset values) to the core, so both copies agree. The core keeps
+* ``hresetn`` alone: the shadow registers and the status bits return to their
+  reset values. The committed copy takes the reset values after the release,
+  once no set can still be crossing (see `Crossings`_). The fabric side then
+  sends the committed set (now the reset values) to the core, so both copies
+  agree. The core keeps
   running and applies it at the next integration boundary.
 
 The reset values of the core's settings equal those of the registers below.
@@ -216,9 +218,11 @@ written. Reads of CHAN, SHIFT, INTEG and UNITY return the shadow registers.
    * - 0x0014
      - APPLIED
      - RO
-     - 0x00000000
+     - 0x00000100
      - [7:0] sequence number of the first integration that used the latest
-       applied set; [8] a committed set is not applied yet
+       applied set; [8] the set that the fabric sent last is not applied
+       yet. A COMMIT, the core-in-reset flag and ``hresetn`` set [8]; after
+       the last two the fabric sends its set again.
    * - 0x0018
      - OVERRUN
      - RW1C
@@ -235,6 +239,8 @@ written. Reads of CHAN, SHIFT, INTEG and UNITY return the shadow registers.
      - not reset
      - gain word b (0 to 255) of engine e: [15:0] bin 2b, [31:16] bin 2b+1
 
+Bits that a row does not name read 0 and are ignored on write.
+
 A write to COMMIT while a set is still in flight waits with ``hreadyout``
 low until the earlier set has crossed. A set in flight crosses in a bounded
 time, since the core stores it at once as the pending set.
@@ -242,7 +248,9 @@ time, since the core stores it at once as the pending set.
 A GAIN access crosses to the core and waits with ``hreadyout`` low until
 the engine answers. The engine performs it only while its readout is idle,
 and refuses it at once while a spectrum is being read, so the wait is
-bounded even while the stream is stalled.
+bounded even while the stream is stalled. At the rated clocks a GAIN access
+has at most 12 wait states, and a COMMIT waits at most 12 cycles of ``hclk``
+for a set in flight.
 
 The slave returns ERROR (two cycles, ``hresp`` high, ``hreadyout`` low then
 high) for:
@@ -253,10 +261,11 @@ high) for:
 * a GAIN access refused by the engine; software retries it
 * a GAIN or COMMIT access made while the core-in-reset flag is set, or still
   waiting when it rises. A set or access made while the flag is set is not
-  performed. One still waiting when the flag rises may already have reached
-  the core before its reset: a GAIN write may then have been performed, and a
-  committed set is lost with the core's reset and sent again after it.
-  Software repeats a GAIN access that ended with ERROR.
+  performed. A GAIN access still waiting when the flag rises may already have
+  reached the core before its reset, so a GAIN write may have been performed.
+  A COMMIT that ends with ERROR is not performed, and the fabric sends the set
+  committed before it again after the reset. Software repeats a GAIN access
+  or a COMMIT that ended with ERROR.
 
 IDLE and BUSY transfers get a zero-wait OKAY.
 
@@ -265,8 +274,8 @@ Crossings
 
 The settings cross from ``hclk`` to ``clk`` as one set on a four-phase
 request and acknowledge handshake. The set is held stable while the request
-is high, and the core stores it as the pending set when it sees the
-synchronized request. A GAIN access crosses on its own four-phase handshake,
+is high and for two ``hclk`` cycles after it falls, whatever lowered it, and
+the core stores it as the pending set when it sees the synchronized request. A GAIN access crosses on its own four-phase handshake,
 with address, write flag and data held while its request is high, and its
 read data and refused flag held by the core while the acknowledge is high.
 The applied sequence number returns with a toggle and is taken when the

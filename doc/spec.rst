@@ -337,8 +337,8 @@ Spectrum latency
 ~~~~~~~~~~~~~~~~
 
 With samples arriving one in 8 cycles, ``rdo_pending`` rises exactly 5,761
-cycles after the edge at which the engine input register takes the last
-sample of an integration's last frame (N = 1,024). The figure is the
+cycles (N = 1,024) or 2,677 cycles (N = 512) after the edge at which the
+engine input register takes the last sample of an integration's last frame. The figure is the
 transform's schedule of 5,753 busy cycles plus the pipeline of detection,
 accumulation and the bank handover, and the engine bench holds every
 integration to it.

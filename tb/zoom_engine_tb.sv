@@ -17,7 +17,7 @@ module zoom_engine_tb;
   localparam int READY_FREE = 6;       // free FIFO entries that the collector needs to keep ready high
   localparam int ROUND_TRIP = 5;       // beats that can still arrive after the ready register falls
   localparam int DONE_LIMIT = 8;       // cycles from a configuration request to its answer
-  localparam int PENDING_LATENCY = 5761; // cycles from the edge that takes a frame's last sample to rdo_pending
+  localparam int PENDING_LATENCY = (N == 1024) ? 5761 : 2677; // cycles from the edge that takes a frame's last sample to rdo_pending
 
   // PORTS
   logic        clk = 1'b0;
