@@ -88,4 +88,30 @@ module settings_crossing_core (
     end
   end
 
+  // CHECKS
+  // The set must not change while the request, either synchronizer stage or the last capture edge
+  // may still see it high, since a capture can then take a mixture of two sets. request_first
+  // copies the synchronizer's first stage, and the checks start after the first reset.
+  logic        checks_armed = 1'b0;
+  logic        request_first;
+  logic [89:0] set_previous;
+  logic [89:0] set_now;
+
+  assign set_now = {fabric_chan, fabric_shift, fabric_integ, fabric_unity, fabric_tag};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+    request_first <= fabric_request;
+    set_previous <= set_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed && (fabric_request || request_first || request)) begin
+      assert (set_now == set_previous)
+        else $error("committed set changed while the settings request or its synchronizer was high");
+    end
+  end
+
 endmodule
