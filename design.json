@@ -95,7 +95,8 @@
       "+test=resets_both +seed=5",
       "+test=registers",
       "+test=clipped",
-      "+test=saturation +core_period_ns=5"
+      "+test=saturation +core_period_ns=5",
+      "+test=settings_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -896,6 +896,30 @@ views.
      - core flops 481.6-522.7 ps (R19's stage 453.5-504.1 ps), estimate
      -
      - Trim of the core flops (C20a to C20g)
+   * - R21e
+     - ``zoom_engine``
+     - ``make -j3 signoff`` from an empty build folder at e310224 (flow of
+       bc9e20c and 3d4a8f9): engine to its views and sign-off
+     - -0.1 (ECO)
+     -
+     - +0.1 (ECO)
+     - 0
+     - ``SIGNOFF PASS`` (28 passed; setup +5.2, hold +0.07, sign-off),
+       the same figures as R20e
+     - 4,365.9
+     -
+   * - R21t
+     - ``bagworm_spec``
+     - the same run, the top again from its synthesis at 00dd53f (the
+       crossing's assertion): clock-tree stage; route, ECO and sign-off
+       unfinished when recorded
+     - -13.2
+     -
+     - +3.2
+     -
+     - core flops 482.0-519.3 ps, spread with the engines 39.2 ps, estimate
+     -
+     -
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

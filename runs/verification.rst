@@ -214,6 +214,46 @@ bounds. The engine counts as reading from that start, though, and refuses a
 GAIN access while it waits, which the interface forbids. The overrun run now
 makes this visible (see *Survivors of the present draw*).
 
+Settings across resets
+----------------------
+
+The top bench's ``settings_resets`` run checks APPLIED across ``rst_n`` alone
+and ``hresetn`` alone (Interface, Registers) and then commits a set four
+times and samples ``hresetn`` low at the first to fourth ``hclk`` edge after
+the settings request rises. Every APPLIED read is compared whole, the cut
+sets must never apply, and the reset set must apply at the next boundary.
+The assertion in ``settings_crossing_core`` fails any run in which the
+committed set changes while the request or either synchronizer stage is
+high. The runs ``applied_resets`` and ``commit_fabric_reset`` are its two
+halves, for use by hand, since sign-off takes twelve runs at most.
+
+Scratch builds of the bench on copies of the RTL, not kept, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``settings_resets``
+     - ``commit_fabric_reset``
+   * - before e310224 (``register_file``, ``settings_crossing_fabric``,
+       ``bagworm_spec``), present ``settings_crossing_core``
+     - fails on APPLIED (0x00000000 after both resets, no 0x00000102 during
+       the core reset, 0x00000002 after it) and stops after ten errors
+     - the assertion fails at 539 ns, in the first round
+   * - present RTL with the committed copy loaded by ``hresetn`` again
+     - the committed-set check fails in rounds 0 to 2 (with the check then
+       bound from the bench)
+     - not run
+   * - present RTL
+     - passes, seeds 1 to 17
+     - passes
+
+The whole top bench passes 16 of 16 items on the present RTL, and gate-level
+simulation on the synthesized netlist passes every run from three random
+starts and from all ones (the final netlist did not exist yet). On a netlist
+the assertion is gone, and the hresetn timing of the sweep rests on the
+COMMIT's fixed distance to the request, which the bench no longer observes.
+
 Sample latency in the netlists
 ------------------------------
 
@@ -423,6 +463,20 @@ Scratch runs back the last four rows.
   37 performed), and both passed the bench's checks of every spectrum. In 3
   rounds the mutant's first beat of engine 5 came one cycle earlier. The run
   compared only these times and the responses.
+
+The draw on commit 00dd53f (``signoff run --only mutants``, the settings
+crossing mended) caught 29 of 30 mutants and 17 of 20 control mutants, and
+passed (lines 99.4%, branches 99.1%). Its survivors are ``collector.sv:151``, ``integrator.sv:220`` and
+``corner_turn.sv:110`` from the table above, and one new one:
+``settings_crossing_fabric.sv:57``, ``request_delayed`` stuck at 0. The
+register makes the committed copy wait two ``hclk`` cycles after the request
+falls before it can change. Only ``hresetn`` and a core reset end a request
+early, and for no legal input does the mutant change an output. The reset
+load waits for the release, which comes four cycles after the request fell
+at the least (the interface's minimum ``hresetn`` length). The tag's restart
+under a core reset changes no output, since the core is in reset and ignores
+a request until it has seen it low. The register stays, so that the two
+cycles do not rest on the reset's length. No bench was written for it.
 
 Late-end sweep
 ~~~~~~~~~~~~~~

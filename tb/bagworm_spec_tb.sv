@@ -337,13 +337,17 @@ module bagworm_spec_tb;
     release_core_reset();
   endtask
 
-  task automatic assert_fabric_reset();
-    @(negedge hclk);
+  function automatic void drive_fabric_reset();
     hresetn = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
     shadow = RESET_SETTINGS;
     committed = RESET_SETTINGS;
+  endfunction
+
+  task automatic assert_fabric_reset();
+    @(negedge hclk);
+    drive_fabric_reset();
   endtask
 
   task automatic release_fabric_reset();
@@ -1409,7 +1413,7 @@ module bagworm_spec_tb;
     repeat (4)
       @(negedge hclk);
     expect_settings_registers(RESET_SETTINGS, "reset value with the core in reset");
-    reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0, "APPLIED reset value");
+    reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0100, "APPLIED reset value");
     reg_expect(REG_OVERRUN, 32'hFFFF_FFFF, 32'h0, "OVERRUN reset value");
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS with the core in reset");
     expect_error(1'b1, REG_COMMIT, 3'd2, "COMMIT write with the core in reset");
@@ -1787,32 +1791,48 @@ module bagworm_spec_tb;
     return set;
   endfunction
 
-  // Waits for APPLIED to report the set that the fabric resends after hresetn.
-  task automatic resolve_resend(input longint moment);
+  // Reads APPLIED until bit 8 clears. Every read with the bit set must give pending_value, and the
+  // first read without it must name an integration from low to high, which is returned (-1 if none).
+  task automatic applied_poll(input logic [31:0] pending_value, input int low, input int high, input string what,
+                              output int integration);
     logic [31:0] data;
     longint deadline;
-    commit_low = first_integration_after(epoch, moment + COMMIT_LEAD, EMIT_MAX);
-    commit_high = first_integration_after(epoch, moment + COMMIT_CROSSING + COMMIT_LEAD, EMIT_MIN);
-    if (unresolved_from[epoch] > commit_low)
-      unresolved_from[epoch] = commit_low;
+    integration = -1;
     deadline = cycle + 3 * FRAME_CYCLES;
     forever begin
       reg_read(REG_APPLIED, data);
-      if (!data[8] && int'(data[7:0]) >= commit_low)
+      if (!data[8])
         break;
+      if (data != pending_value) begin
+        fail($sformatf("%s: APPLIED reads 0x%08h while the set is pending, expected 0x%08h", what, data, pending_value));
+        return;
+      end
       if (cycle > deadline) begin
-        fail($sformatf("APPLIED never reported the set resent after hresetn (reads 0x%08h)", data));
-        unresolved_from[epoch] = NONE;
+        fail($sformatf("%s: APPLIED still reads 0x%08h after %0d cycles", what, data, 3 * FRAME_CYCLES));
         return;
       end
       repeat (16)
         @(negedge hclk);
     end
-    if (int'(data[7:0]) > commit_high)
-      fail($sformatf("set resent after hresetn applied at integration %0d, expected %0d to %0d", data[7:0], commit_low, commit_high));
-    add_change(epoch, int'(data[7:0]), RESET_SETTINGS);
+    integration = int'(data[7:0]);
+    if (data[31:8] != 24'h0 || integration < low || integration > high)
+      fail($sformatf("%s: APPLIED reads 0x%08h once applied, expected integration %0d to %0d", what, data, low, high));
+  endtask
+
+  // Waits for APPLIED to report the set that the fabric resends after hresetn. No older set is
+  // pending in the core at the calls, so [7:0] keeps its reset value until then.
+  task automatic resolve_resend(input longint moment);
+    int applied;
+    commit_low = first_integration_after(epoch, moment + COMMIT_LEAD, EMIT_MAX);
+    commit_high = first_integration_after(epoch, moment + COMMIT_CROSSING + COMMIT_LEAD, EMIT_MIN);
+    if (unresolved_from[epoch] > commit_low)
+      unresolved_from[epoch] = commit_low;
+    applied_poll(32'h0000_0100, commit_low, commit_high, "set resent after hresetn", applied);
+    if (applied >= 0) begin
+      add_change(epoch, applied, RESET_SETTINGS);
+      $display("note: reset values resent after hresetn applied at integration %0d", applied);
+    end
     unresolved_from[epoch] = NONE;
-    $display("note: reset values resent after hresetn applied at integration %0d", data[7:0]);
   endtask
 
   // After a core reset with a committed set that differs from the reset values, integration 0 takes
@@ -1944,6 +1964,7 @@ module bagworm_spec_tb;
         ahb_transfer(1'b0, REG_CHAN, 32'h0, 3'd2, data, error, issued, done);
         if (error || data != RESET_SETTINGS.chan)
           fail($sformatf("read in the first cycle after hresetn: ERROR %0d, CHAN 0x%08h", error, data));
+        reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0100, "APPLIED right after both resets");
       end
     join
   endtask
@@ -2255,6 +2276,154 @@ module bagworm_spec_tb;
     check_start_applied(1, data);
   endtask
 
+  // APPLIED ACROSS RESETS
+  // The core-in-reset flag and hresetn mark the set as pending until the fabric's resend is applied.
+  // rst_n leaves the fabric's [7:0] as it was, and hresetn clears it.
+  localparam settings_t APPLIED_TEST_SET = '{chan: 32'h0F1E_2D3C, shift: 32'h4444_4444, integ: 16'h0, unity: 8'hFF};
+
+  task automatic applied_resets_sequence();
+    logic [31:0] data;
+    longint released;
+    bit flag_seen;
+    int pending_in_reset;
+    int applied;
+    int start_applied;
+
+    // both resets from power-up
+    reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0100, "APPLIED right after both resets");
+    wait_status_clear();
+    applied_poll(32'h0000_0100, 0, 1, "reset set after both resets", applied);
+
+    // a set committed after the boundary of integration 1
+    wait_core_cycle(frame_line_cycle(epoch, 1) + EMIT_MAX + 600);
+    commit_issue(APPLIED_TEST_SET);
+    if (commit_low != 2 || commit_high != 2)
+      fail($sformatf("bench: commit allows integrations %0d to %0d, not 2 alone", commit_low, commit_high));
+    applied_poll({23'h0, 1'b1, 8'(applied)}, 2, 2, "set committed after integration 1", applied);
+    if (applied >= 0)
+      add_change(epoch, applied, commit_pending_set);
+    unresolved_from[epoch] = NONE;
+    commit_waiting = 1'b0;
+    reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0002, "APPLIED after the set applied at integration 2");
+
+    // rst_n alone in mid-traffic, APPLIED read back to back from its fall. Reads give 0x002 until
+    // the fabric sees the core-in-reset flag and 0x102 from then on. The core registers stay in
+    // reset until the fourth edge after the release, and a read returns after its data phase.
+    wait_core_cycle(frame_line_cycle(epoch, 2) + 4000);
+    flag_seen = 1'b0;
+    pending_in_reset = 0;
+    fork
+      core_reset(32);
+      for (int r = 0; r < 8; r++) begin
+        reg_read(REG_APPLIED, data);
+        if (data == 32'h0000_0102) begin
+          flag_seen = 1'b1;
+          if (!rst_n || cycle < epoch_edge[epoch] + 4)
+            pending_in_reset++;
+        end else if (flag_seen || data != 32'h0000_0002) begin
+          fail($sformatf("APPLIED reads 0x%08h %0d cycles after rst_n fell, expected %s", data, cycle - core_reset_at,
+                         flag_seen ? "0x00000102" : "0x00000002 or 0x00000102"));
+        end
+      end
+    join
+    if (pending_in_reset == 0)
+      fail("APPLIED never read 0x00000102 while the core was in reset");
+    else
+      $display("note: APPLIED read 0x00000102 %0d times while the core was in reset", pending_in_reset);
+    wait_status_clear();
+    applied_poll(32'h0000_0102, 0, 1, "set resent after rst_n alone", start_applied);
+
+    // hresetn alone in mid-traffic, APPLIED read in the first cycle after it
+    wait_core_cycle(frame_line_cycle(epoch, 1) + 3000);
+    assert_fabric_reset();
+    repeat (3)
+      @(negedge hclk);
+    release_fabric_reset();
+    released = cycle;
+    reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0100, "APPLIED in the first cycle after hresetn alone");
+    resolve_resend(released);
+
+    wait_for_spectra(epoch, 1, 4 * FRAME_CYCLES);
+    if (start_applied >= 0)
+      check_start_applied(epoch, 32'(start_applied));
+  endtask
+
+  task automatic run_applied_resets();
+    load_case("tones");
+    power_up();
+    applied_resets_sequence();
+    wait_for_spectra(epoch, 3, 4 * FRAME_CYCLES);
+  endtask
+
+  // HRESETN UNDER A SETTINGS REQUEST
+  // Each round commits a set just after a boundary and samples hresetn low at the (k+1)-th hclk edge
+  // after the request rose. The cut set must never apply, and the reset set must apply at the next
+  // boundary. The design's own assertion reports a change of the set under the request.
+  localparam int CUT_ROUNDS = 4;
+
+  // The COMMIT is performed at the edge that ends its data phase, the last edge before ahb_transfer
+  // returns. The committed copy must be stable for a full cycle before the request rises, so the
+  // request rises at the next edge.
+  localparam int COMMIT_REQUEST_EDGES = 1;
+
+  logic [31:0] cut_channels [CUT_ROUNDS] = '{32'h0123_4567, 32'hFEDC_BA98, 32'h89AB_CDEF, 32'h3210_7654};
+
+  task automatic commit_fabric_reset_sweep();
+    settings_t set;
+    logic [31:0] unused;
+    bit error;
+    longint issued;
+    longint done;
+    longint released;
+    int boundary;
+
+    for (int k = 0; k < CUT_ROUNDS; k++) begin
+      boundary = first_integration_after(epoch, cycle, EMIT_MAX);
+      wait_core_cycle(frame_line_cycle(epoch, integration_start(epoch, boundary)) + EMIT_MAX + 100);
+      set = RESET_SETTINGS;
+      set.chan = cut_channels[k];
+      commit_prepare(set);
+
+      // COMMIT, then hresetn timed from the rise of the request
+      ahb_transfer(1'b1, REG_COMMIT, 32'h1, 3'd2, unused, error, issued, done);
+      if (error)
+        fail("COMMIT got ERROR with the core running");
+      repeat (COMMIT_REQUEST_EDGES)
+        @(negedge hclk);
+
+      repeat (k)
+        @(negedge hclk);
+      drive_fabric_reset();
+      repeat (3)
+        @(negedge hclk);
+      release_fabric_reset();
+      released = cycle;
+
+      reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0100, "APPLIED in the first cycle after hresetn under a request");
+      resolve_resend(released);
+      $display("note: round %0d: hresetn sampled low %0d cycles after the request was due to rise", k, k + 1);
+    end
+  endtask
+
+  task automatic run_commit_fabric_reset();
+    int applied;
+    load_case("tones");
+    power_up();
+    wait_status_clear();
+    applied_poll(32'h0000_0100, 0, 1, "reset set after both resets", applied);
+    commit_fabric_reset_sweep();
+    wait_for_spectra(epoch, change_first[epoch][change_count[epoch] - 1] + 1, 4 * FRAME_CYCLES);
+  endtask
+
+  // Both of the above in one run, the sweep after the hresetn of the first.
+  task automatic run_settings_resets();
+    load_case("tones");
+    power_up();
+    applied_resets_sequence();
+    commit_fabric_reset_sweep();
+    wait_for_spectra(epoch, change_first[epoch][change_count[epoch] - 1] + 1, 4 * FRAME_CYCLES);
+  endtask
+
   initial begin : main
     for (int e = 0; e < ENGINES; e++)
       for (int w = 0; w < BEATS; w++) begin
@@ -2274,6 +2443,9 @@ module bagworm_spec_tb;
       "registers": run_registers();
       "clipped": run_clipped();
       "saturation": run_saturation();
+      "applied_resets": run_applied_resets();
+      "commit_fabric_reset": run_commit_fabric_reset();
+      "settings_resets": run_settings_resets();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -95,15 +95,44 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   beside the engine's sign-off; R20's spent its first hour in the steps
   before global routing, at about one core), so R20's top
   resumes from its route stage in the next session.
+- Commit e310224 mends two faults of the settings crossing in the RTL
+  (below), so every layout above, R16 to R20, was built from RTL that
+  predates it. Run R21, `make -j3 signoff` from an empty build folder at
+  e310224 with the flow of bc9e20c and 3d4a8f9, builds both levels anew.
+  Its engine, whose RTL the mend does not touch, is described in
+  `runs/runs.rst`; its top was still in its flow when this state was
+  written, so the mended top has no layout or sign-off figure yet.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit a888d32, the last one that changes `rtl/`. Runs
-R13 to R16 were built from it. Later changes to the design go through the
-ECO flow.
+The RTL was frozen at commit a888d32, from which runs R13 to R20 were built.
+Commit e310224 changes the top's settings crossing, and the flow builds the
+top anew from it (run R21), since no layout of the old RTL is kept:
+
+- APPLIED [8] is now set by the core-in-reset flag and by `hresetn` as well
+  as by COMMIT, so that it stays set until the set that the fabric sends
+  again is applied (reset value 0x00000100). The reset set gets a new tag,
+  so that a set from before `hresetn` still pending in the core cannot clear
+  [8].
+- `hresetn` no longer loads the committed copy on the edge that drops the
+  settings request. The copy takes the reset values after the release, once
+  the request has been low for two `hclk` cycles and the acknowledge is low,
+  and the set is sent again after that.
+
+The top bench's `settings_resets` run covers both (Interface, Registers and
+Crossings), with an assertion in the core side of the crossing that fails a
+run when the committed set changes while the request or its synchronizer is
+high. Its `commit_fabric_reset` run, which is the sweep half of
+`settings_resets` and is not among the twelve runs that sign-off allows,
+fires that assertion on the RTL before the mend (`runs/verification.rst`,
+Settings across resets). The top's earlier ECO scripts stay in the tree and out of the
+default build: `flow/bagworm_spec/eco.tcl` (every wire off, last run in
+trials E12 and D3 at commit 240c507) and `flow/bagworm_spec/eco_vt.tcl`
+(threshold-voltage swaps only, trial E17c at commit 90f04eb). Either can be
+named with `top_ECO_SCRIPT`.
 
 The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
 follows from the engine's 183.00 x 109.89 um at 53% utilization, two columns
@@ -179,6 +208,11 @@ Closed in this state:
 
 Open, in `signoff/pending` or below:
 
+- The settings-crossing mend of e310224 has no layout or sign-off at the
+  top yet. Run R21 builds it from an empty folder; until it ends, the top
+  has no routed figure on the present RTL, and the figures in the table
+  above describe the RTL before the mend.
+
 - Top setup, hold and slew, open in release 1.0 (R16: setup -88.3 ps at SS
   on 141 endpoints, hold -11.1 ps at SS and -6.9 ps at FF, 69 slew pins).
   Probe P1 found the causes of the setup misses (`runs/top_route.rst`);
@@ -253,7 +287,8 @@ so `signoff run --release` was not run. The top was streamed from its routed
 database without the ECO stage. Open in this release: the top's setup, hold
 and slew misses, the skew over both levels, the engine's register spread and
 clock-pin driver against its budget, and the ECO's convergence, as listed
-above and in `signoff/pending`.
+above and in `signoff/pending`. It also predates the settings-crossing
+mend of e310224.
 
 ## Layout of the repository
 
@@ -297,8 +332,7 @@ three-hour limit.
 
 `make signoff` builds both levels from the checkout to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, route, ECO, final and
-views; give it `top_FINAL_SOURCE=7_route`, as release 1.0 did, since the
-top's ECO stage as committed makes the top worse, trial E12), runs the whole sign-off of each level and the project's own checks
+views), runs the whole sign-off of each level and the project's own checks
 (`make own-checks sample-latency`), and fails where any part fails. Under
 `make -j3` the engine's sign-off runs beside the top's flow, the top's
 sign-off after it, and the own checks beside the top's sign-off. Release run
