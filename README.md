@@ -100,8 +100,13 @@ thread counts that each level pins (engine 8, top 12), and handed off by
   predates it. Run R21, `make -j3 signoff` from an empty build folder at
   e310224 with the flow of bc9e20c and 3d4a8f9, builds both levels anew.
   Its engine, whose RTL the mend does not touch, is described in
-  `runs/runs.rst`; its top was still in its flow when this state was
-  written, so the mended top has no layout or sign-off figure yet.
+  `runs/runs.rst` (`SIGNOFF PASS zoom_engine`, the same figures as R20's).
+  Its top was built again from its synthesis at 00dd53f, which adds the
+  crossing's assertion, and was in its route stage when this state was
+  written, so the mended top has no layout or sign-off figure yet. The same
+  `make -j3 signoff SIGNOFF_FLAGS=--record THREADS=4
+  ENGINE_SIGNOFF_THREADS=3` on that build folder resumes it from its route
+  stage.
 
 Every miss stands in `signoff/pending` and in the table below, with its
 cause as far as we found it.
