@@ -71,9 +71,13 @@ and *minor* where a margin is lost.
        registers still read the host's values, and nothing resends them.
      - serious
      - Both copies have the same reset values, and after either reset the
-       fabric side sends its committed set again.
+       fabric side sends its committed set again. APPLIED shows it pending
+       until it is applied, and ``hresetn`` reaches the committed copy only
+       once no capture of it can be under way.
      - top bench runs with each reset alone in mid-traffic, and both at their
-       minimum lengths in each cycle of a crossing
+       minimum lengths in each cycle of a crossing; the ``settings_resets``
+       run with APPLIED across each reset and ``hresetn`` in the first four
+       cycles of a settings request
    * - R7
      - With the five 84 um macros side by side, four of five pin edges face
        the back of the next macro, and about 876 nets must cross the

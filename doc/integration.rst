@@ -137,7 +137,13 @@ In release 1.0 (run R16), with the figures of ``signoff/pending``:
   40 ps, and the top drives each engine's ``clk`` pin with a
   ``BUFx2_ASAP7_75t_SL`` where the budget and the engine's constraints
   assume a ``BUFx2_ASAP7_75t_R``.
-- The top was streamed from its routed database without its ECO stage. The
-  ECO stage as committed after the release routes to the end but leaves the
-  top worse (trial E12 in the run records), so a later release is expected
-  to change the top's route stage, not only its ECO.
+- The top was streamed from its routed database without its ECO stage,
+  since the ECO stage of that time left the top worse (trial E12 in the run
+  records). The present ECO stage changes few cells and routes only the nets
+  that it touches.
+- The release predates the mend of the settings crossing at commit e310224.
+  Its APPLIED register keeps [8] clear after a reset of either domain, and
+  ``hresetn`` in the first ``hclk`` cycles of a settings request can leave
+  the core a set mixed from the old and the reset values. The interface's
+  Registers and Crossings sections describe the mended behaviour, which has
+  no release yet.
