@@ -61,10 +61,12 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth | build/platform/unpacked
 	python3 scripts/cell_report.py $$($(1)_DIR)/reports/synth_stat.txt > $$($(1)_DIR)/reports/synth_cells.txt
 
 # The level's extra inputs (the top's engine views) are prerequisites of the stamp too, so that
-# a parallel make from an empty folder builds them before it reads them.
+# a parallel make from an empty folder builds them before it reads them. The stage takes them
+# order-only: their content is in the stamp, and a new checkout gives committed files (the
+# engine's engine_pins.tcl) new dates, which must not start the level again.
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/stamps/synth $(6) FORCE
 	@$(STAMP) $$@ $$< flow/floorplan.tcl $(COMMON_TCL) $$($(1)_LEVEL_TCL) $(4) $(6)
-$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan $$($(1)_DIR)/1_synth.v $(6)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan $$($(1)_DIR)/1_synth.v | $(6)
 	$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl > $$($(1)_DIR)/logs/floorplan.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/floorplan.log; false)
 
 $$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/stamps/floorplan FORCE
