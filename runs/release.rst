@@ -7,6 +7,12 @@ whole of ``signoff --record`` and the project's own checks. It is the run of
 release 1.0. The design is **not signed off**: the engine passes, the top
 ends ``SIGNOFF OPEN``.
 
+Run R21 later wrote ``runs/flat_timing.rst`` and ``runs/handoff/`` anew.
+The release's flat timing summary is kept as ``runs/flat_timing_r16.rst``
+(a copy of the generated file), and its hand-off tables and manifest are
+``runs/handoff/`` at commit 274bec6; the paths below name the files as they
+were in the release.
+
 How it ran
 ----------
 

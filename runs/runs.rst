@@ -907,19 +907,31 @@ views.
      - ``SIGNOFF PASS`` (28 passed; setup +5.2, hold +0.07, sign-off),
        the same figures as R20e
      - 4,365.9
-     -
+     - R21: the mended RTL from an empty build folder
    * - R21t
      - ``bagworm_spec``
      - the same run, the top again from its synthesis at 00dd53f (the
-       crossing's assertion): clock-tree stage; route, ECO and sign-off
-       unfinished when recorded
+       crossing's assertion): clock-tree stage
      - -13.2
      -
      - +3.2
      -
      - core flops 482.0-519.3 ps, spread with the engines 39.2 ps, estimate
      -
-     -
+     - R21: the mended RTL from an empty build folder
+   * - R21t
+     - ``bagworm_spec``
+     - the same run, resumed from the route stage in the next session:
+       route, ECO, final, sign-off and own checks
+     - +15.9 (sign-off)
+     - 0.0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 markers; sign-off failed only on the pending row of routing, with
+       nothing under it; own checks all pass but the skew over both levels
+       (130.8 ps)
+     - 6,312.9
+     - R21: the mended RTL from an empty build folder
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -253,6 +253,8 @@ simulation on the synthesized netlist passes every run from three random
 starts and from all ones (the final netlist did not exist yet). On a netlist
 the assertion is gone, and the hresetn timing of the sweep rests on the
 COMMIT's fixed distance to the request, which the bench no longer observes.
+The top's sign-off in run R21 ran gate-level simulation on R21's final
+netlist, with the same runs: 24 of 24 items pass.
 
 Sample latency in the netlists
 ------------------------------
