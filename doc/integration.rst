@@ -5,11 +5,16 @@ This guide is for the chip team that places ``bagworm_spec`` in the backend
 ASIC. It lists the views that the flow writes, and gives the outline, pins,
 supply, clocks, modes and test access that the chip level must match. The
 *Bagworm-SPEC interface* gives every port and register, and the *Bagworm-SPEC
-specification* the function, floorplan and budgets. The released state is
-release 1.0, commit 274bec6, built by run R16. The block is **not signed
-off**: the engine passes sign-off and the top does not. The section What is
-open below gives the misses, and ``signoff/pending`` lists every sign-off
-miss with its figure.
+specification* the function, floorplan and budgets. The state handed off is
+run R21: both levels built by ``make signoff`` from an empty build folder
+from the RTL of commit e310224, with the top's synthesis at 00dd53f, and
+collected by ``make handoff RUN=R21``. Both levels give ``SIGNOFF PASS``
+from the sign-off command; one target of the specification that the
+command does not judge, the clock skew over both levels, is missed. The
+section What is open below gives it, and ``signoff/pending`` lists it with
+its figure. Release 1.0 (commit 274bec6, run R16) predates the mend of the
+settings crossing in e310224 and is not signed off; the README describes
+it.
 
 Views
 -----
@@ -32,7 +37,7 @@ the views stage writes the LEF and the Liberty views one corner a session.
    * - ``bagworm_spec/final/bagworm_spec.lef``
      - abstract of the top: outline, 207 signal pins on M5, ``VDD``
        and ``VSS`` on the M9 straps under the bumps (29 and 31 shapes in
-       R15 and R16, whose LEF equals R15's), obstructions of the layers it uses
+       R21), obstructions of the layers it uses
    * - ``bagworm_spec/final/bagworm_spec_{SS,TT,FF}.lib``
      - timing views at the three corners, each written in a session of its
        own from the extracted top with the engines' views, from constraints
@@ -53,7 +58,7 @@ the views stage writes the LEF and the Liberty views one corner a session.
      - the ``func`` constraints as the final stage read them; the
        constraints of each mode are in ``constraints/``
 
-For release 1.0, ``make handoff RUN=R16`` wrote them; the manifest of that
+For run R21, ``make handoff RUN=R21`` wrote them; the manifest of that
 hand-off, with each file's size and SHA-256, is ``runs/handoff/MANIFEST.txt``,
 and its tables are ``runs/handoff/budgets/slotN.rst`` (the budget of each
 slot beside its flat value), ``runs/handoff/boundary/slotN.rst`` (boundary
@@ -123,27 +128,17 @@ resets alone are in the interface, section Clocks and resets.
 What is open
 ------------
 
-In release 1.0 (run R16), with the figures of ``signoff/pending``:
+In run R21, with the figures of ``signoff/pending`` and the README:
 
-- The top misses setup at SS by 88.3 ps on 141 endpoints, inside the top:
-  the collector's entry select and configuration writes to stations 3 and 7.
-  It misses hold by 11.1 ps at SS and 6.9 ps at FF on 17 endpoints, and 69
-  pins break the slew limit. No failing path crosses an engine's boundary
-  (``runs/handoff/boundary``).
-- Skew over both levels is 127.3 ps against the specification's 100 ps;
-  insertion delay (529.7 ps) and every slot's engine latency meet their
-  budgets.
-- Each engine's register arrivals spread 50.2 ps against the slot budget's
-  40 ps, and the top drives each engine's ``clk`` pin with a
+- Skew over both levels is 130.8 ps at SS against the specification's
+  100 ps, between the top's gated core flops (late) and the engines'
+  earliest registers (early). Insertion delay (526.5 ps) and every slot's
+  engine latency (211.4 to 211.7 ps against 210.5 ps) meet their budgets,
+  and timing passes flat across both levels at every mode and corner
+  (``runs/flat_timing.rst``).
+- Each engine's register arrivals spread 44.3 ps against the slot
+  budget's 40 ps, and the top drives each engine's ``clk`` pin with a
   ``BUFx2_ASAP7_75t_SL`` where the budget and the engine's constraints
-  assume a ``BUFx2_ASAP7_75t_R``.
-- The top was streamed from its routed database without its ECO stage,
-  since the ECO stage of that time left the top worse (trial E12 in the run
-  records). The present ECO stage changes few cells and routes only the nets
-  that it touches.
-- The release predates the mend of the settings crossing at commit e310224.
-  Its APPLIED register keeps [8] clear after a reset of either domain, and
-  ``hresetn`` in the first ``hclk`` cycles of a settings request can leave
-  the core a set mixed from the old and the reset values. The interface's
-  Registers and Crossings sections describe the mended behaviour, which has
-  no release yet.
+  assume a ``BUFx2_ASAP7_75t_R`` (``runs/handoff/budgets``). No boundary
+  path fails in any slot (``runs/handoff/boundary``).
+- The engine's hold margin at FF is +0.07 ps at sign-off.

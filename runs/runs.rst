@@ -932,6 +932,21 @@ views.
        (130.8 ps)
      - 6,312.9
      - R21: the mended RTL from an empty build folder
+   * - R21s
+     - both
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record THREADS=8
+       ENGINE_SIGNOFF_THREADS=4`` on R21's build at 03691ec, after the
+       pending rows of routing and flat timing were removed; no stage was
+       built again
+     - +15.9 (sign-off, top); +5.2 (engine)
+     - 0.0
+     - +3.3 (top, FF); +0.07 (engine)
+     - 0
+     - ``SIGNOFF PASS zoom_engine`` (28 passed) and ``SIGNOFF PASS
+       bagworm_spec`` (29 passed); own checks all pass but the skew over
+       both levels (130.8 ps); figures equal to R21's
+     - 6,312.9 (top)
+     - R21: the mended RTL from an empty build folder
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.
