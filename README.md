@@ -187,10 +187,15 @@ Open, in `signoff/pending` or below:
   member order of one placement group in the engine's floorplan database
   differs from run to run; the engine's later stages repeated byte for byte
   in R16.
-- Settings crossing, by reasoning only: the tag of the committed set has
-  two bits and wraps; the bench's bound on a wait for APPLIED is 600 cycles,
-  while the interface gives 12, so the bench does not check that bound;
-  the netlist sweep of the reset point rests on one request edge
+- Settings crossing, found by reasoning and shown by no run: the
+  committed set's tag has two bits, so a late applied event for a set four
+  sends back could clear APPLIED [8]; it needs four commits or resets
+  within one applied event's delay. The interface bounds a GAIN access at
+  12 wait states and a COMMIT's wait at 12 `hclk` cycles (counted along the
+  pipeline at about 9, plus 2 after `hresetn`), but the top bench fails a
+  transfer only past 600 wait cycles, so it does not check those bounds. On
+  a netlist the bench cannot see the settings request, and the sweep of
+  `hresetn` across it rests on the COMMIT's fixed distance to the request
   (`runs/verification.rst`, Settings across resets).
 - The signoff command is named below as a tool the project needs; no item of
   `signoff/pending` is a fault of the command.
