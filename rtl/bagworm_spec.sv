@@ -57,10 +57,10 @@ module bagworm_spec (
   logic [31:0]       set_shift;
   logic [15:0]       set_integ;
   logic [7:0]        set_unity;
-  logic [1:0]        set_tag;
+  logic [3:0]        set_tag;
   logic              applied_pulse;
   logic [7:0]        applied_seq;
-  logic [1:0]        applied_tag;
+  logic [3:0]        applied_tag;
   logic              smp_valid;
   logic              smp_frame;
   logic              smp_integ;
@@ -796,14 +796,15 @@ module bagworm_spec (
   logic [31:0] committed_shift;
   logic [15:0] committed_integ;
   logic [7:0]  committed_unity;
-  logic [1:0]  committed_tag;
+  logic [3:0]  committed_tag;
   logic        applied_event;
   logic [7:0]  applied_seq_held;
-  logic [1:0]  applied_tag_held;
+  logic [3:0]  applied_tag_held;
   logic [7:0]  overrun_events;
   logic        settings_settled;
   logic        settings_reset_owed;
   logic        settings_reset_load;
+  logic        settings_send;
 
   register_file u_register_file (
     .hclk             (hclk),
@@ -818,6 +819,7 @@ module bagworm_spec (
     .settled          (settings_settled),
     .reset_owed       (settings_reset_owed),
     .reset_load       (settings_reset_load),
+    .send             (settings_send),
     .committed_chan   (committed_chan),
     .committed_shift  (committed_shift),
     .committed_integ  (committed_integ),
@@ -847,7 +849,8 @@ module bagworm_spec (
     .applied_event       (applied_event),
     .settled             (settings_settled),
     .reset_owed          (settings_reset_owed),
-    .reset_load          (settings_reset_load)
+    .reset_load          (settings_reset_load),
+    .send                (settings_send)
   );
 
   settings_crossing_core u_settings_core (

@@ -12,10 +12,10 @@ module bin_select #(
   input  logic [31:0]  set_shift,
   input  logic [15:0]  set_integ,
   input  logic [7:0]   set_unity,
-  input  logic [1:0]   set_tag,
+  input  logic [3:0]   set_tag,
   output logic         applied_pulse,
   output logic [7:0]   applied_seq,
-  output logic [1:0]   applied_tag,
+  output logic [3:0]   applied_tag,
   output logic         smp_valid,
   output logic         smp_frame,
   output logic         smp_integ,
@@ -48,7 +48,7 @@ module bin_select #(
   logic               tag_integ;
   logic               tag_applied;
   logic [7:0]         tag_unity;
-  logic [1:0]         tag_set_tag;
+  logic [3:0]         tag_set_tag;
   logic [3:0]         low_position [ENGINES];
   logic [3:0]         high_position [ENGINES];
   logic               high_from_low [ENGINES];
@@ -205,7 +205,7 @@ module bin_select #(
       integ_count <= 8'd0;
       applied_pulse <= 1'b0;
       applied_seq <= 8'd0;
-      applied_tag <= 2'd0;
+      applied_tag <= 4'd0;
     end else begin
       smp_valid <= emit_even || emit_odd;
       smp_frame <= emit_even && tag_frame;

@@ -10,7 +10,7 @@ module bin_select_control #(
   input  logic [31:0] set_shift,
   input  logic [15:0] set_integ,
   input  logic [7:0]  set_unity,
-  input  logic [1:0]  set_tag,
+  input  logic [3:0]  set_tag,
   output logic [31:0] applied_chan,
   output logic [31:0] applied_shift,
   output logic        tag_valid,           // tags of the transform whose frame 2m is emitted next
@@ -18,7 +18,7 @@ module bin_select_control #(
   output logic        tag_integ,
   output logic        tag_applied,
   output logic [7:0]  tag_unity,
-  output logic [1:0]  tag_set_tag          // tag of the set applied at that transform
+  output logic [3:0]  tag_set_tag          // tag of the set applied at that transform
 );
 
   localparam int SWEEPS = bagworm_pkg::FFT_LENGTH / 2;   // transforms per engine frame
@@ -34,7 +34,7 @@ module bin_select_control #(
   logic [31:0]                pending_shift;
   logic [15:0]                pending_integ;
   logic [7:0]                 pending_unity;
-  logic [1:0]                 pending_tag;
+  logic [3:0]                 pending_tag;
   logic                       first_frame;
   logic                       first_integ;
   logic                       apply;
@@ -43,7 +43,7 @@ module bin_select_control #(
   logic                       early_integ;
   logic                       early_applied;
   logic [7:0]                 early_unity;
-  logic [1:0]                 early_set_tag;
+  logic [3:0]                 early_set_tag;
 
   // START
   assign running = (warmup == 2'(DECISIONS_SKIPPED));

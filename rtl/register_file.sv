@@ -14,18 +14,19 @@ module register_file (
   input  logic        settled,
   input  logic        reset_owed,
   input  logic        reset_load,
+  input  logic        send,
 
   // committed set, held while the settings request is high
   output logic [31:0] committed_chan,
   output logic [31:0] committed_shift,
   output logic [15:0] committed_integ,
   output logic [7:0]  committed_unity,
-  output logic [1:0]  committed_tag,
+  output logic [3:0]  committed_tag,
 
   // status from the core
   input  logic        applied_event,
   input  logic [7:0]  core_applied_seq,
-  input  logic [1:0]  core_applied_tag,
+  input  logic [3:0]  core_applied_tag,
   input  logic [7:0]  overrun_events,
   input  logic        core_in_reset
 );
@@ -42,6 +43,7 @@ module register_file (
   logic [7:0]  applied_seq;
   logic        applied_pending;
   logic [7:0]  overrun;
+  logic        tag_sent;
 
   // NEXT VALUES
   // Reads return the value after the current edge, so a read that directly follows a write or a
@@ -114,25 +116,41 @@ module register_file (
 
   // COMMITTED SET
   // hresetn reaches the committed copy only through the reset load, once no set can still be taken.
-  // The reset set gets a new tag, so that a set from before the reset still pending in the core
-  // cannot clear the pending bit. While the core is in reset nothing is pending there, and the tag
-  // restarts at 0, which also gives it a known value from power-up.
+  // A load gives the copy a new tag only once the old tag has gone out with a request. Loads that
+  // send nothing then cannot bring the tag round to that of a set still pending in the core, and a
+  // wrap takes 16 sends, far more than fit in the time an applied event takes to arrive. While the
+  // core is in reset nothing is pending there, and the tag restarts at 0, which also gives it and
+  // tag_sent a known value from power-up.
   always_ff @(posedge hclk) begin
     if (reset_load) begin
       committed_chan <= CHAN_RESET;
       committed_shift <= SHIFT_RESET;
       committed_integ <= INTEG_RESET;
       committed_unity <= UNITY_RESET;
-      committed_tag <= committed_tag + 2'd1;
+      committed_tag <= committed_tag + 4'(tag_sent);
+      tag_sent <= 1'b0;
     end else if (commit_perform && hresetn) begin
       committed_chan <= shadow_chan;
       committed_shift <= shadow_shift;
       committed_integ <= shadow_integ;
       committed_unity <= shadow_unity;
-      committed_tag <= committed_tag + 2'd1;
+      committed_tag <= committed_tag + 4'(tag_sent);
+      tag_sent <= 1'b0;
+    end else if (send) begin
+      tag_sent <= 1'b1;
     end
     if (core_in_reset && settled) begin
-      committed_tag <= 2'd0;
+      committed_tag <= 4'd0;
+      tag_sent <= 1'b0;
+    end
+  end
+
+  // CHECKS
+  // The copy is loaded only while no request is due, so a load never meets a send.
+  always_ff @(posedge hclk) begin
+    if (hresetn && send) begin
+      assert (!reset_load && !commit_perform)
+        else $error("committed set loaded at the edge that raises the settings request");
     end
   end
 

@@ -9,7 +9,7 @@ module settings_crossing_core (
   input  logic [31:0] fabric_shift,
   input  logic [15:0] fabric_integ,
   input  logic [7:0]  fabric_unity,
-  input  logic [1:0]  fabric_tag,
+  input  logic [3:0]  fabric_tag,
   output logic        acknowledge,
 
   // channelizer
@@ -18,15 +18,15 @@ module settings_crossing_core (
   output logic [31:0] set_shift,
   output logic [15:0] set_integ,
   output logic [7:0]  set_unity,
-  output logic [1:0]  set_tag,
+  output logic [3:0]  set_tag,
   input  logic        applied_pulse,
   input  logic [7:0]  applied_seq,
-  input  logic [1:0]  applied_tag,
+  input  logic [3:0]  applied_tag,
 
   // to the fabric side
   output logic        applied_toggle,
   output logic [7:0]  applied_seq_held,
-  output logic [1:0]  applied_tag_held
+  output logic [3:0]  applied_tag_held
 );
 
   logic request;
@@ -94,8 +94,8 @@ module settings_crossing_core (
   // copies the synchronizer's first stage, and the checks start after the first reset.
   logic        checks_armed = 1'b0;
   logic        request_first;
-  logic [89:0] set_previous;
-  logic [89:0] set_now;
+  logic [91:0] set_previous;
+  logic [91:0] set_now;
 
   assign set_now = {fabric_chan, fabric_shift, fabric_integ, fabric_unity, fabric_tag};
 

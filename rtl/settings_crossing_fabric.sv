@@ -11,7 +11,8 @@ module settings_crossing_fabric (
   output logic applied_event,
   output logic settled,            // no set can still be taken
   output logic reset_owed,         // the committed copy still owes the reset set
-  output logic reset_load          // load the reset set at this edge
+  output logic reset_load,         // load the reset set at this edge
+  output logic send                // the request rises at this edge
 );
 
   logic acknowledge;
@@ -107,5 +108,6 @@ module settings_crossing_fabric (
   end
 
   assign in_flight = request_next || send_owed_next || acknowledge;
+  assign send = hresetn && request_next && !request;
 
 endmodule
