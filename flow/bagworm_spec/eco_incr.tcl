@@ -269,7 +269,9 @@ proc slow_loads {} {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
-    dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    # The timer's names drop the database's escapes, so the pin is named as the database has it.
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend nets [[$iterm getNet] getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   return $nets
 }
@@ -319,7 +321,7 @@ dict for {name pins} [slow_loads] {
     }
   }
   lassign $nearest -> x y
-  insert_buffer -buffer_cell $slew_buffer -net $name -load_pins [lmap pin [dict keys $far] {get_pins $pin}] \
+  insert_buffer -buffer_cell $slew_buffer -load_pins [lmap pin [dict keys $far] {get_pins $pin}] \
     -location [list [microns $x] [microns $y]] -buffer_name slew_eco -net_name slew_eco_net
   lappend buffered [list $name [dict size $far]]
 }
