@@ -249,6 +249,11 @@ module bagworm_spec_tb;
   int        last_seq [MAX_EPOCHS][ENGINES];
   int        dropped [MAX_EPOCHS][ENGINES];
 
+  // An integration that may have used another set than the bookkept one; its spectra decide.
+  bit        alternative_open [MAX_EPOCHS][MAX_INTEGRATIONS];
+  settings_t alternative_set [MAX_EPOCHS][MAX_INTEGRATIONS];
+  int        alternative_choice [MAX_EPOCHS][MAX_INTEGRATIONS];   // -1 undecided, 0 bookkept set, 1 alternative
+
   function automatic void add_change(int ep, int first, settings_t set);
     if (change_count[ep] == MAX_CHANGES) begin
       $display("BENCH FAIL %s: too many settings changes", test_name);
@@ -302,6 +307,8 @@ module bagworm_spec_tb;
       last_seq[epoch][e] = -1;
       dropped[epoch][e] = 0;
     end
+    for (int i = 0; i < MAX_INTEGRATIONS; i++)
+      alternative_open[epoch][i] = 1'b0;
     // The fabric resends its committed set once the core leaves reset, in time for integration 0 or 1.
     if (committed != RESET_SETTINGS) begin
       if (committed.integ != 0) begin
@@ -709,6 +716,7 @@ module bagworm_spec_tb;
     logic [63:0] want;
     logic [63:0] got;
     bit        matched;
+    bit        alternative;
     longint    waited;
 
     ep = packet_epoch[slot];
@@ -753,6 +761,16 @@ module bagworm_spec_tb;
         candidates = 2;
       end
     end
+    alternative = 1'b0;
+    if (candidates == 1 && seq < MAX_INTEGRATIONS && alternative_open[ep][seq]) begin
+      if (alternative_choice[ep][seq] == 1)
+        sets[0] = alternative_set[ep][seq];
+      else if (alternative_choice[ep][seq] < 0) begin
+        sets[1] = alternative_set[ep][seq];
+        candidates = 2;
+        alternative = 1'b1;
+      end
+    end
 
     // gain tables that the readout may have used
     done_before = 0;
@@ -778,7 +796,12 @@ module bagworm_spec_tb;
         difference = first_difference(slot, sets[c].unity[engine], want, got);
         if (difference < 0) begin
           matched = 1'b1;
-          if (candidates == 2) begin
+          if (alternative) begin
+            alternative_choice[ep][seq] = c;
+            void'(accumulate(engine, sets[1 - c], start));
+            if (first_difference(slot, sets[1 - c].unity[engine], want, got) < 0)
+              fail($sformatf("spectrum of engine %0d, integration %0d matches both sets that it may have used", engine, seq));
+          end else if (candidates == 2) begin
             start_choice[ep] = c;
             if (c == 1)
               $display("note: integration 0 after the core reset used the resent set");
@@ -2415,13 +2438,194 @@ module bagworm_spec_tb;
     wait_for_spectra(epoch, change_first[epoch][change_count[epoch] - 1] + 1, 4 * FRAME_CYCLES);
   endtask
 
-  // Both of the above in one run, the sweep after the hresetn of the first.
+  // HRESETN PULSES AT AN INTEGRATION BOUNDARY
+  // Each round commits PULSE_SET well inside integration m and then gives four hresetn pulses of minimum
+  // length, one hclk cycle apart, the last released at an offset from the first ADC line of integration
+  // m+1. The reset set that the fabric sends after it either replaces PULSE_SET for m+1 or waits for m+2.
+  // The spectra of m+1 decide which, and APPLIED must keep [8] set until the reset set has applied and
+  // then name the integration that the spectra gave. While [8] is set, [7:0] reads 0 from the pulses
+  // and m+1 from PULSE_SET's applied event.
+  localparam settings_t PULSE_SET = '{chan: 32'h0F1E_2D32, shift: 32'h4444_4444, integ: 16'h0, unity: 8'hFF};
+  localparam int PULSE_ROUNDS = 5;
+  localparam int PULSE_COMMIT_OFFSET = 3000;   // COMMIT from the first line of integration m
+  localparam int PULSE_TRAIN = 90;             // four pulses and their gaps, 19 hclk cycles, in core cycles
+
+  // Earliest last release from the first line of integration m+1, in core cycles; the release itself
+  // waits for the next hclk edge. In RTL runs the reset set took m+1 when released up to 29 cycles after
+  // that line and missed it from 30 on, the store of the set then falling just inside the 31-cycle lead.
+  int pulse_release_offsets [PULSE_ROUNDS] = '{20, 25, 28, 31, 35};
+
+  int          pulse_first [PULSE_ROUNDS];        // integration m of each round
+  longint      pulse_release [PULSE_ROUNDS];      // last release from the first line of m+1
+  logic [31:0] pulse_cleared [PULSE_ROUNDS];      // first read of APPLIED with [8] clear
+  longint      pulse_cleared_at [PULSE_ROUNDS];
+  bit          pulse_event_seen [PULSE_ROUNDS];   // a read of 0x100 | m+1
+  int          pulse_rounds_done = 0;
+
+  // Polls APPLIED from the last release until [8] clears.
+  task automatic pulse_poll(input int round, input int next);
+    logic [31:0] data;
+    longint deadline;
+    pulse_cleared[round] = 32'hFFFF_FFFF;
+    pulse_event_seen[round] = 1'b0;
+    deadline = cycle + 3 * FRAME_CYCLES;
+    forever begin
+      reg_read(REG_APPLIED, data);
+      if (data[31:9] != 23'h0) begin
+        fail($sformatf("round %0d: APPLIED reads 0x%08h, with bits above [8] set", round, data));
+        return;
+      end
+      if (!data[8]) begin
+        pulse_cleared[round] = data;
+        pulse_cleared_at[round] = cycle;
+        return;
+      end
+      if (data[7:0] == 8'(next))
+        pulse_event_seen[round] = 1'b1;
+      else if (data[7:0] != 8'h00 || pulse_event_seen[round]) begin
+        fail($sformatf("round %0d: APPLIED reads 0x%08h while the reset set waits, expected 0x00000100 and then 0x%08h", round,
+                       data, 32'h100 | next));
+        return;
+      end
+      if (cycle > deadline) begin
+        fail($sformatf("round %0d: APPLIED still reads 0x%08h %0d cycles after the last hresetn", round, data, 3 * FRAME_CYCLES));
+        return;
+      end
+      repeat (16)
+        @(negedge hclk);
+    end
+  endtask
+
+  task automatic fabric_pulse_rounds();
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit error;
+    longint issued;
+    longint done;
+    int applied;
+    int m;
+    int choice;
+    int expected;
+    int took;
+    int missed;
+    string ran;
+
+    // a fresh epoch, so that every round falls within the case's frames
+    reg_read(REG_APPLIED, data);
+    if (data[8])
+      fail($sformatf("APPLIED reads 0x%08h before the pulse rounds, with a set waiting", data));
+    core_reset(32);
+    wait_status_clear();
+    applied_poll(data | 32'h100, 0, 1, "reset set resent after rst_n", applied);
+    m = applied;
+
+    for (int r = 0; r < PULSE_ROUNDS; r++) begin
+      while (frame_line_cycle(epoch, m) + PULSE_COMMIT_OFFSET < cycle + 200)
+        m++;
+      if (m + 1 >= frames_available) begin
+        fail($sformatf("bench: pulse round %0d would open integration %0d, past the case's frames", r, m + 1));
+        break;
+      end
+      pulse_first[r] = m;
+
+      // COMMIT well inside integration m
+      wait_core_cycle(frame_line_cycle(epoch, m) + PULSE_COMMIT_OFFSET);
+      commit_prepare(PULSE_SET);
+      ahb_transfer(1'b1, REG_COMMIT, 32'h1, 3'd2, unused, error, issued, done);
+      if (error)
+        fail("COMMIT got ERROR with the core running");
+      committed = shadow;
+      alternative_set[epoch][m + 1] = PULSE_SET;
+      alternative_choice[epoch][m + 1] = -1;
+      alternative_open[epoch][m + 1] = 1'b1;
+      reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h100 | applied, "APPLIED after the COMMIT before the pulses");
+
+      // four pulses, the last release at the round's offset
+      wait_core_cycle(frame_line_cycle(epoch, m + 1) + pulse_release_offsets[r] - PULSE_TRAIN);
+      for (int p = 0; p < 4; p++) begin
+        assert_fabric_reset();
+        repeat (3)
+          @(negedge hclk);
+        release_fabric_reset();
+      end
+      pulse_release[r] = cycle - frame_line_cycle(epoch, m + 1);
+      reg_expect(REG_APPLIED, 32'hFFFF_FFFF, 32'h0000_0100, "APPLIED in the first cycle after the last hresetn pulse");
+
+      pulse_poll(r, m + 1);
+      pulse_rounds_done = r + 1;
+      if (pulse_cleared[r][8])
+        break;
+      applied = int'(pulse_cleared[r][7:0]);
+      $display("note: pulse round %0d: last hresetn released at %0d from integration %0d, APPLIED 0x%08h", r,
+               pulse_release[r], m + 1, pulse_cleared[r]);
+      m = (applied > m) ? applied : m + 1;
+    end
+
+    // judged once the spectra have decided each round's integration m+1
+    if (pulse_rounds_done == 0)
+      return;
+    wait_for_spectra(epoch, pulse_first[pulse_rounds_done - 1] + 2, 4 * FRAME_CYCLES);
+    for (int r = 0; r < pulse_rounds_done; r++) begin
+      m = pulse_first[r];
+      choice = alternative_choice[epoch][m + 1];
+      if (choice < 0) begin
+        fail($sformatf("round %0d: no spectrum decided which set integration %0d ran", r, m + 1));
+        continue;
+      end
+      expected = m + 1 + choice;
+      if (pulse_cleared[r][8])
+        continue;
+      ran = choice ? "the set committed before the pulses" : "the reset set";
+      if (int'(pulse_cleared[r][7:0]) != expected)
+        fail($sformatf("round %0d: APPLIED read 0x%08h, [8] clear, but integration %0d ran %s and the reset set sent after the last hresetn applied at integration %0d",
+                       r, pulse_cleared[r], m + 1, ran, expected));
+      else if (pulse_cleared_at[r] < frame_line_cycle(epoch, expected) + EMIT_MIN)
+        fail($sformatf("round %0d: APPLIED read 0x%08h before integration %0d could start", r, pulse_cleared[r], expected));
+      if (choice == 1 && !pulse_event_seen[r])
+        fail($sformatf("round %0d: APPLIED never read 0x%08h while the reset set waited behind the committed set", r,
+                       32'h100 | (m + 1)));
+      if (choice == 0 && pulse_event_seen[r])
+        fail($sformatf("round %0d: APPLIED read 0x%08h, but integration %0d ran the reset set", r, 32'h100 | (m + 1), m + 1));
+      $display("note: pulse round %0d: released at %0d, integration %0d ran %s", r, pulse_release[r], m + 1, ran);
+    end
+
+    // the rounds must straddle the lead, in order of the release
+    for (int r = 0; r < pulse_rounds_done; r++)
+      for (int q = 0; q < pulse_rounds_done; q++)
+        if (alternative_choice[epoch][pulse_first[r] + 1] == 0 && alternative_choice[epoch][pulse_first[q] + 1] == 1 &&
+            pulse_release[r] > pulse_release[q] + 4)
+          fail($sformatf("a release at %0d let the reset set take its boundary, one at %0d did not", pulse_release[r],
+                         pulse_release[q]));
+    took = 0;
+    missed = 0;
+    for (int r = 0; r < pulse_rounds_done; r++) begin
+      if (alternative_choice[epoch][pulse_first[r] + 1] == 0)
+        took++;
+      if (alternative_choice[epoch][pulse_first[r] + 1] == 1)
+        missed++;
+    end
+    if (took == 0 || missed == 0)
+      fail($sformatf("the pulse rounds did not straddle the boundary: %0d took it, %0d missed it", took, missed));
+  endtask
+
+  task automatic run_fabric_reset_pulses();
+    int applied;
+    load_case("tones");
+    power_up();
+    wait_status_clear();
+    applied_poll(32'h0000_0100, 0, 1, "reset set after both resets", applied);
+    fabric_pulse_rounds();
+  endtask
+
+  // The three above in one run: the sweep after the hresetn of the first, the pulse rounds in an epoch of
+  // their own.
   task automatic run_settings_resets();
     load_case("tones");
     power_up();
     applied_resets_sequence();
     commit_fabric_reset_sweep();
     wait_for_spectra(epoch, change_first[epoch][change_count[epoch] - 1] + 1, 4 * FRAME_CYCLES);
+    fabric_pulse_rounds();
   endtask
 
   initial begin : main
@@ -2446,6 +2650,7 @@ module bagworm_spec_tb;
       "applied_resets": run_applied_resets();
       "commit_fabric_reset": run_commit_fabric_reset();
       "settings_resets": run_settings_resets();
+      "fabric_reset_pulses": run_fabric_reset_pulses();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
