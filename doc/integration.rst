@@ -14,7 +14,12 @@ command does not judge, the clock skew over both levels, is missed. The
 section What is open below gives it, and ``signoff/pending`` lists it with
 its figure. Release 1.0 (commit 274bec6, run R16) predates the mend of the
 settings crossing in e310224 and is not signed off; the README describes
-it.
+it. Run R22 laid out the top again from the RTL of 2232bcd, which changes
+only how the settings crossing tags a set (APPLIED [8] after a train of
+``hresetn`` pulses). R22 is not signed off (the top misses hold by 0.9 ps at
+FF on two scan inputs) and has not been handed off, so the views of R21
+still describe the outline, pins and budgets; R21's netlist does not carry
+that change.
 
 Views
 -----

@@ -947,6 +947,38 @@ views.
        both levels (130.8 ps); figures equal to R21's
      - 6,312.9 (top)
      - R21: the mended RTL from an empty build folder
+   * - R22a
+     - ``bagworm_spec``
+     - ``make -j3 signoff`` on R21's build at 2232bcd (the tag advanced only
+       after a send, four bits): the top from its synthesis to its route
+       stage; the ECO stopped on a pin name (mended in eca60fe), then ended
+       with hold -0.6 ps at FF on four scan inputs (sign-off's slack alone
+       read the same)
+     - +9.8 (ECO)
+     -
+     - -0.6 (ECO)
+     - 0
+     - 0 markers after the route; the ECO's three check rounds routed nine
+       nets to 0 markers
+     -
+     - R22: the committed tag moved on only after a send
+   * - R22
+     - both
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record THREADS=10
+       ENGINE_SIGNOFF_THREADS=4`` at eca60fe (the bench as committed in ea6e0e3) on R22a's build: the top from
+       its route stage with scan inputs mended to 10 ps, ECO, final and the
+       whole sign-off of both levels
+     - +11.4 (sign-off, top); +5.2 (engine)
+     - 0.0
+     - -0.9 (top, FF); +0.07 (engine)
+     - 0
+     - ``SIGNOFF PASS zoom_engine`` (28 passed) and ``SIGNOFF FAIL
+       bagworm_spec``: slack fails on hold at FF (-0.9 ps, two scan inputs
+       of ``captured_high``), the other 28 pass; own checks: flat timing
+       (-0.9 ps at FF) and the skew over both levels (123.9 ps) fail, the
+       rest pass
+     - 6,351.1 (top)
+     - R22: the committed tag moved on only after a send
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -224,8 +224,15 @@ the settings request rises. Every APPLIED read is compared whole, the cut
 sets must never apply, and the reset set must apply at the next boundary.
 The assertion in ``settings_crossing_core`` fails any run in which the
 committed set changes while the request or either synchronizer stage is
-high. The runs ``applied_resets`` and ``commit_fabric_reset`` are its two
-halves, for use by hand, since sign-off takes twelve runs at most.
+high. It ends with five rounds of ``hresetn`` pulse trains: a set is
+committed well inside integration m, and four ``hresetn`` pulses of minimum
+length, one ``hclk`` cycle apart, follow, the last released 20, 25, 28, 31
+and 35 core cycles after the first ADC line of integration m+1. APPLIED is
+polled until [8] clears. [8] must stay set until the reset set has applied,
+[7:0] may meanwhile read only 0 or m+1, and the first read with [8] clear
+must name the integration that the spectra show took the reset set. The
+runs ``applied_resets`` and ``commit_fabric_reset`` are its first two
+parts, for use by hand, since sign-off takes twelve runs at most.
 
 Scratch builds of the bench on copies of the RTL, not kept, gave:
 
@@ -244,8 +251,14 @@ Scratch builds of the bench on copies of the RTL, not kept, gave:
      - the committed-set check fails in rounds 0 to 2 (with the check then
        bound from the bench)
      - not run
+   * - before 2232bcd (the tag advanced at every load, two bits), with the
+       pulse rounds
+     - fails in round 2: APPLIED reads 0x00000003 with [8] clear while the
+       reset set waits for integration 4
+     - not run
    * - present RTL
-     - passes, seeds 1 to 17
+     - passes, seeds 1 to 17 (before the pulse rounds were added); with
+       them, sign-off's bench passes 16 of 16 items
      - passes
 
 The whole top bench passes 16 of 16 items on the present RTL, and gate-level
@@ -479,6 +492,14 @@ at the least (the interface's minimum ``hresetn`` length). The tag's restart
 under a core reset changes no output, since the core is in reset and ignores
 a request until it has seen it low. The register stays, so that the two
 cycles do not rest on the reset's length. No bench was written for it.
+
+The top's sign-off in run R22 (RTL of 2232bcd, bench of ea6e0e3) drew again
+and passed: 29 of 30 and 16 of 20 control mutants, with one control mutant
+proved equivalent. Its survivors are ``settings_crossing_fabric.sv:58``
+(``request_delayed`` stuck at 0, the one above, one line lower), and the
+control mutants ``collector.sv:151``, ``integrator.sv:220`` and
+``integrator_accumulate.sv:227`` (``upper_pending`` stuck at 0, in engine
+6), all three in the table above.
 
 Late-end sweep
 ~~~~~~~~~~~~~~
