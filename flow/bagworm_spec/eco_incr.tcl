@@ -11,7 +11,8 @@ source $::env(FLOW_DIR)/bagworm_spec/eco_wires.tcl
 # 0. Engine clock pins: slower threshold-voltage flavours on the early half's branch and leaf
 #    buffers, until the eight engine pins lie within 4 ps on the extracted wires.
 # 1. Setup: faster threshold-voltage flavours on the failing paths (as eco_vt.tcl).
-# 2. Hold: slower flavours on the short paths, where the cell's setup slack allows.
+# 2. Hold: slower flavours on the short paths, where the cell's setup slack allows; then a
+#    delay cell at each endpoint still under 0 ps, where its setup slack allows.
 # 3. Slew: a net whose far loads break the slew limit gets a buffer that drives them, at the
 #    far load nearest to the driver. Only the new buffer is legalized; every other cell is
 #    locked.
@@ -250,6 +251,39 @@ proc swap_hold_flavours {target setup_guard rounds} {
   return $swapped
 }
 set hold_swaps [swap_hold_flavours $hold_margin [expr {$setup_margin + 20.0}] 5]
+
+# 2b. HOLD DELAY CELLS
+# An endpoint still under 0 ps after the swaps takes one delay cell at its pin, placed at its
+# register, where its setup slack holds the cell. The route stage mends hold on placement
+# parasitics, and a few scan inputs whose capture clock runs later once routed still miss
+# (R22: two at -0.9 ps at FF, with the launching flops too tight in setup to swap). Only the
+# missing endpoints take a cell: one at each endpoint under 2 ps gave the routing rounds too
+# many nets to converge (R22a's trial).
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_cell_room 30.0                         ;# ps of setup that the cell takes, about, at SS
+set short_ends {}
+foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend short_ends [get_full_name [get_property $end endpoint]]
+}
+set hold_cells {}
+set hold_left {}
+foreach name [lsort -unique $short_ends] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend hold_left $name
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup] || $setup < $setup_margin + $hold_cell_room} {
+    lappend hold_left $name
+    continue
+  }
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name hold_eco -net_name hold_eco_net
+  lappend hold_cells $name
+}
 
 # 3. SLEW
 # Loads over the limit on the extracted wires, by net. A net whose driver's pin is over it
@@ -600,12 +634,21 @@ foreach name [dict keys $prints_before] {
 add_report_line edits
 add_report_line [format "  %-16s %d" swapped_cells $swapped_cells]
 add_report_line [format "  %-16s %d %s" hold_swaps [llength $hold_swaps] $hold_swaps]
+add_report_line [format "  %-16s %d %s" hold_cells [llength $hold_cells] $hold_cells]
+add_report_line [format "  %-16s %d %s" hold_left [llength $hold_left] $hold_left]
 add_report_line [format "  %-16s %d %s" clock_swaps [llength $clock_swaps] $clock_swaps]
 add_report_line [format "  %-16s %.1f to %.1f ps" engine_pin_spread $pin_spread_before $pin_spread_after]
 add_report_line [format "  %-16s %d %s" restored_wires [llength $restored] $restored]
 add_report_line [format "  %-16s %d %s" slew_buffers [llength $buffered] $buffered]
 add_report_line [format "  %-16s %d %s" routed_nets [llength $routed_nets] [lmap net $routed_nets {$net getName}]]
 file copy -force $report_dir/hold_buffers_route.txt $report_dir/hold_buffers_eco.txt
+set handle [open $report_dir/hold_buffers_eco.txt a]
+foreach inst $new_cells {
+  if {[string match hold_eco* [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 save_stage 8_eco
 
 # The route stage's marker report stands for the held nets; the touched nets' router wrote its own.
