@@ -286,9 +286,10 @@ foreach name [lsort -unique $short_ends] {
 }
 
 # 3. SLEW
-# Loads over the limit on the extracted wires, by net. A net whose driver's pin is over it
-# is left to the report: a buffer at its far loads would not mend it.
-proc slow_loads {} {
+# Pins over the limit on the extracted wires. A net whose loads are over it gets a buffer at
+# its far loads; a net whose driver's own pin is over it gets a buffer at the driver that
+# drives every load (R23: an INVx1 drove an engine's sample input over 180 um, 596 ps at SS).
+proc slow_pins {direction} {
   global report_dir
   report_check_types -max_slew -violators > $report_dir/eco_slew.txt
   set handle [open $report_dir/eco_slew.txt]
@@ -297,12 +298,22 @@ proc slow_loads {} {
     dict set pins $pin 1
   }
   close $handle
-  set nets [dict create]
-  foreach pin [dict keys $pins] {
-    set pin [get_pins $pin]
-    if {[get_property $pin direction] ne "input"} {
+  set found {}
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
       continue
     }
+    if {[get_property $pin direction] eq $direction} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc slow_loads {} {
+  set nets [dict create]
+  foreach pin [slow_pins input] {
     # The timer's names drop the database's escapes, so the pin is named as the database has it.
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend nets [[$iterm getNet] getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -317,6 +328,40 @@ proc pin_centre {iterm} {
 
 set slew_buffer BUFx4f_ASAP7_75t_L
 set buffered {}
+set slew_left {}
+# Drivers over the limit first: the names are read before any buffer goes in.
+set slow_drivers {}
+foreach pin [slow_pins output] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  set setup [get_property $pin slack_max]
+  if {[llength [[$iterm getNet] getBTerms]] > 0 || [llength $loads] == 0 ||
+      ![string is double -strict $setup] || $setup < $setup_margin + 20.0} {
+    lappend slew_left [get_full_name $pin]
+    continue
+  }
+  lappend slow_drivers [list [[$iterm getNet] getName] [pin_centre $iterm] $loads]
+}
+foreach entry $slow_drivers {
+  lassign $entry name xy loads
+  lassign $xy x y
+  set load_pins {}
+  foreach load $loads {
+    # The database's names keep their escapes, the timer's do not.
+    lappend load_pins [get_pins [string map {\\ {}} $load]]
+  }
+  insert_buffer -buffer_cell $slew_buffer -load_pins $load_pins \
+    -location [list [microns $x] [microns $y]] -buffer_name slew_eco -net_name slew_eco_net
+  lappend buffered [list $name [llength $loads]]
+}
 dict for {name pins} [slow_loads] {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -640,6 +685,7 @@ add_report_line [format "  %-16s %d %s" clock_swaps [llength $clock_swaps] $cloc
 add_report_line [format "  %-16s %.1f to %.1f ps" engine_pin_spread $pin_spread_before $pin_spread_after]
 add_report_line [format "  %-16s %d %s" restored_wires [llength $restored] $restored]
 add_report_line [format "  %-16s %d %s" slew_buffers [llength $buffered] $buffered]
+add_report_line [format "  %-16s %d %s" slew_left [llength $slew_left] $slew_left]
 add_report_line [format "  %-16s %d %s" routed_nets [llength $routed_nets] [lmap net $routed_nets {$net getName}]]
 file copy -force $report_dir/hold_buffers_route.txt $report_dir/hold_buffers_eco.txt
 set handle [open $report_dir/hold_buffers_eco.txt a]
