@@ -6,20 +6,15 @@ ASIC. It lists the views that the flow writes, and gives the outline, pins,
 supply, clocks, modes and test access that the chip level must match. The
 *Bagworm-SPEC interface* gives every port and register, and the *Bagworm-SPEC
 specification* the function, floorplan and budgets. The state handed off is
-run R21: both levels built by ``make signoff`` from an empty build folder
-from the RTL of commit e310224, with the top's synthesis at 00dd53f, and
-collected by ``make handoff RUN=R21``. Both levels give ``SIGNOFF PASS``
-from the sign-off command; one target of the specification that the
-command does not judge, the clock skew over both levels, is missed. The
-section What is open below gives it, and ``signoff/pending`` lists it with
-its figure. Release 1.0 (commit 274bec6, run R16) predates the mend of the
-settings crossing in e310224 and is not signed off; the README describes
-it. Run R22 laid out the top again from the RTL of 2232bcd, which changes
-only how the settings crossing tags a set (APPLIED [8] after a train of
-``hresetn`` pulses). R22 is not signed off (the top misses hold by 0.9 ps at
-FF on two scan inputs) and has not been handed off, so the views of R21
-still describe the outline, pins and budgets; R21's netlist does not carry
-that change.
+run R23: both levels built by ``make signoff`` from an empty build folder
+from the RTL of commit 2232bcd, with the flow of 6eb4bd2, and collected by
+``make handoff RUN=R23``. Both levels give ``SIGNOFF PASS`` from the
+sign-off command; one target of the specification that the command does
+not judge, the clock skew over both levels, is missed. The section What is
+open below gives it, and ``signoff/pending`` lists it with its figure.
+Release 1.0 (commit 274bec6, run R16) predates the mends of the settings
+crossing in e310224 and 2232bcd and is not signed off; the README
+describes it.
 
 Views
 -----
@@ -42,7 +37,7 @@ the views stage writes the LEF and the Liberty views one corner a session.
    * - ``bagworm_spec/final/bagworm_spec.lef``
      - abstract of the top: outline, 207 signal pins on M5, ``VDD``
        and ``VSS`` on the M9 straps under the bumps (29 and 31 shapes in
-       R21), obstructions of the layers it uses
+       R23), obstructions of the layers it uses
    * - ``bagworm_spec/final/bagworm_spec_{SS,TT,FF}.lib``
      - timing views at the three corners, each written in a session of its
        own from the extracted top with the engines' views, from constraints
@@ -63,7 +58,7 @@ the views stage writes the LEF and the Liberty views one corner a session.
      - the ``func`` constraints as the final stage read them; the
        constraints of each mode are in ``constraints/``
 
-For run R21, ``make handoff RUN=R21`` wrote them; the manifest of that
+For run R23, ``make handoff RUN=R23`` wrote them; the manifest of that
 hand-off, with each file's size and SHA-256, is ``runs/handoff/MANIFEST.txt``,
 and its tables are ``runs/handoff/budgets/slotN.rst`` (the budget of each
 slot beside its flat value), ``runs/handoff/boundary/slotN.rst`` (boundary
@@ -133,11 +128,11 @@ resets alone are in the interface, section Clocks and resets.
 What is open
 ------------
 
-In run R21, with the figures of ``signoff/pending`` and the README:
+In run R23, with the figures of ``signoff/pending`` and the README:
 
-- Skew over both levels is 130.8 ps at SS against the specification's
+- Skew over both levels is 121.4 ps at SS against the specification's
   100 ps, between the top's gated core flops (late) and the engines'
-  earliest registers (early). Insertion delay (526.5 ps) and every slot's
+  earliest registers (early). Insertion delay (526.2 ps) and every slot's
   engine latency (211.4 to 211.7 ps against 210.5 ps) meet their budgets,
   and timing passes flat across both levels at every mode and corner
   (``runs/flat_timing.rst``).

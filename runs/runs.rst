@@ -979,6 +979,51 @@ views.
        rest pass
      - 6,351.1 (top)
      - R22: the committed tag moved on only after a send
+   * - R23e
+     - ``zoom_engine``
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record THREADS=10
+       ENGINE_SIGNOFF_THREADS=4 RUN=R23`` from an empty build folder at
+       e091b45 (route stage: scan inputs to 5 ps; ECO: delay cells where
+       hold stays under 0 ps): engine to its views and sign-off
+     - -0.1 (ECO)
+     -
+     - +0.1 (ECO)
+     - 0
+     - ``SIGNOFF PASS zoom_engine`` (28 passed; setup +5.2, hold +0.07,
+       sign-off), the figures of R21e
+     - 4,365.9
+     - R23: the tag mend laid out from an empty build folder
+   * - R23a
+     - ``bagworm_spec``
+     - the same run: the top from its synthesis to its ECO and final stage;
+       then ``signoff run --only slack,electrical``
+     - +10.5 (ECO and sign-off)
+     - 0.0
+     - 0.0 (ECO); +0.05 (sign-off, FF)
+     - 0
+     - 0 markers after the route (263 scan delay cells); the ECO swapped
+       255 cells and added none; electrical failed on ``_50842_/Y``
+       (596 ps at SS against 320), a driver's own pin that the ECO's slew
+       step left to its report
+     -
+     - R23: the tag mend laid out from an empty build folder
+   * - R23
+     - both
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record THREADS=10
+       ENGINE_SIGNOFF_THREADS=4 RUN=R23`` at 6eb4bd2 on the same build:
+       the top's ECO again from its routed database (one slew buffer at
+       the driver of ``engine_smp_data[3]``), final, views and the whole
+       sign-off of both levels; then ``make handoff RUN=R23``
+     - +10.5 (sign-off, top); +5.2 (engine)
+     - 0.0
+     - +0.05 (top, FF); +0.07 (engine)
+     - 0
+     - ``SIGNOFF PASS zoom_engine`` (28 passed) and ``SIGNOFF PASS
+       bagworm_spec`` (29 passed); own checks all pass but the skew over
+       both levels (121.4 ps), so ``make signoff`` exits 2; flat timing
+       passes (hold 0.0 ps at FF)
+     - 6,285.8 (top)
+     - R23: the tag mend laid out from an empty build folder
 
 The benches, coverage and mutants are recorded in
 Benches, coverage and mutants.

@@ -10,34 +10,30 @@ gain. A collector merges the eight spectra onto a 64-bit AXI4-Stream output,
 and an AHB-Lite slave on a 250 MHz fabric clock holds the settings and gain
 tables. The block is built in ASAP7 from SystemVerilog with our own Yosys and
 OpenROAD flow. Routed, it has about 290,000 cells (eight engines of
-30,821 and a top of 43,496 in run R22, taps and fill aside) and 40 SRAMs, five per engine.
+30,821 and a top of 42,601 in run R23, taps and fill aside) and 40 SRAMs, five per engine.
 
-![Top level, final GDS of run R22 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
+![Top level, final GDS of run R23 (M5 to M7)](runs/pictures/bagworm_spec_gds.png)
 
-The present layout is run R22 (`runs/eco.rst`, R22; `runs/runs.rst`):
-`make -j3 signoff` on R21's build folder, in which the content stamps kept
-R21's engine (its RTL and flow have not changed since) and built the top
-again from its synthesis at commit 2232bcd, with the flow of eca60fe. **It
-is not signed off**:
+The present layout is run R23 (`runs/eco.rst`, R23; `runs/runs.rst`):
+both levels built by `make -j3 signoff` from an empty build folder, from
+the RTL of commit 2232bcd. The build began at e091b45; the top's ECO stage
+was run again at 6eb4bd2, whose slew step buffers a driver whose own pin
+is over the limit, and the final stages, views and the whole sign-off of
+both levels ran at 6eb4bd2. `make handoff RUN=R23` collected the hand-off
+(`runs/handoff/`, the integration guide).
 
 - Engine: `SIGNOFF PASS zoom_engine` (28 passed; setup +5.2 ps at SS, hold
-  +0.07 ps at FF), as in R21.
-- Top: `SIGNOFF FAIL bagworm_spec`. Slack fails on hold at FF, -0.9 ps on
-  two scan inputs of the bin select's `captured_high` registers (in `func`
-  and in `shift`); setup passes (+11.4 ps at SS). The other 28 checks
-  pass: electrical, routing (no marker, open or short), drc (258 rules),
-  lvs, ir, equivalence, crossings, gate-level simulation on the final
-  netlist (24 items), the benches (16 runs), coverage and mutants.
-- The project's own checks: flat timing fails on the same hold miss
-  (-0.9 ps at FF) and the skew over both levels is 123.9 ps at SS against
-  the specification's 100 ps. Latency budget, clock slew, utilization,
-  cell mix, sample latency, scan shift, four-state and static IR over both
-  levels (VDD 1.65%, VSS 1.38%, estimates) pass.
-
-Run R21 (commit e310224, the settings-crossing RTL before 2232bcd) is the
-last layout that gave `SIGNOFF PASS` at both levels; its hand-off
-(`make handoff RUN=R21`, `runs/handoff/`, the integration guide) has not
-been written again for R22.
+  +0.07 ps at FF).
+- Top: `SIGNOFF PASS bagworm_spec` (29 passed; setup +10.5 ps at SS, hold
+  +0.05 ps at FF; drc on 258 rules, lvs, routing with no marker, the
+  benches, coverage and mutants among them).
+- The project's own checks: flat timing across both levels passes at every
+  mode and corner (setup +10.5 ps at SS, hold 0.0 ps at FF), and so do the
+  latency budget, clock slew, utilization, cell mix, sample latency, scan
+  shift, four-state and static IR over both levels (VDD 1.64%, VSS 1.44%, estimates).
+  The skew over both levels is 121.4 ps at SS against the specification's
+  100 ps, the one target missed, so `make signoff` ends with an error on
+  that own check.
 
 Release 1.0 (commit 274bec6, run R16, below) was built from the RTL before
 the mend and is not signed off. Runs R16 to R20, their trials and what
@@ -51,8 +47,8 @@ cause as far as we found it.
 
 The RTL was frozen at commit a888d32, from which runs R13 to R20 were built.
 Commits e310224 and 2232bcd changed the top's settings crossing; run R21
-built both levels from the first, and run R22 the top from the second (the
-engine's RTL is the same at all three):
+built both levels from the first, and run R23 both levels from the second
+(the engine's RTL is the same at all three):
 
 - APPLIED [8] is set by COMMIT, by the core-in-reset flag and by `hresetn`,
   and stays set until the core applies the set that the fabric sent last
@@ -76,8 +72,8 @@ Settings across resets). The top's earlier ECO scripts stay in the tree and
 out of the default build and CI: `flow/bagworm_spec/eco.tcl` (every wire
 off, last run in trials E12 and D3 at commit 240c507) and
 `flow/bagworm_spec/eco_vt.tcl` (threshold-voltage swaps only, trial E17c at
-commit 90f04eb). Either can be named with `top_ECO_SCRIPT`; R21's layout
-needs neither, nor does R22's.
+commit 90f04eb). Either can be named with `top_ECO_SCRIPT`; R23's layout
+needs neither.
 
 The top outline is 380.16 x 495.72 um (188,453 um2), 1.30 high to 1 wide. It
 follows from the engine's 183.00 x 109.89 um at 53% utilization, two columns
@@ -88,39 +84,39 @@ section Spine track budget the tracks that the spine needs.
 ## Targets and results
 
 Figures name the run that gave them; `runs/runs.rst` lists the runs and
-their records. R22 is described above (engine of R21, built at e310224;
-top at 2232bcd with the flow of eca60fe). Figures on SRAM paths rest on the kit's
+their records. R23 is described above (both levels from an empty build
+folder at 2232bcd, the flow of 6eb4bd2). Figures on SRAM paths rest on the kit's
 typical-only SRAM views and are estimates, as are the power and IR figures,
 which rest on the SRAMs' stated power. Flat figures come from the project's
-own scripts (`make own-checks`, run by `make signoff`) on R22's final
+own scripts (`make own-checks`, run by `make signoff`) on R23's final
 outputs of both levels.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +5.2 ps (sign-off) | R22 (R21's engine) |
-| Core clock, hold at FF, engine | slack >= 0 | +0.07 ps (sign-off) | R22 (R21's engine) |
-| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup +11.4 ps at SS (TT +124.8, FF +169.4), hold +8.6 ps at SS, +5.6 ps at TT, **-0.9 ps at FF** on two scan inputs (sign-off) | R22 |
-| Flat timing across both levels, SS, TT and FF, `func` and `shift` | slack >= 0 | setup +11.4 ps (`func`), +402.5 ps (`shift`) at SS; hold +7.3 ps at SS, **-0.9 ps at FF** (`runs/flat_timing.rst`) | R22 |
-| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | **123.9 ps** (open; R19 131.1 ps, R21 130.8 ps) | R22 |
-| Insertion delay | <= 595 ps | 526.2 ps | R22 |
-| Engine latency within 25 ps of its budget, every slot | budget 210.5 ps | 211.4 to 211.7 ps | R22 |
-| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 138.6 ps, at `clk_trunk2/A`) | R22 |
-| Port skew (sign-off) | <= 44.4 ps | engine 15.1 ps (SS), top 28.9 ps (FF), worst corner of each | R22 |
+| Core clock, setup at SS, engine | 888.9 ps, slack >= 0 | +5.2 ps (sign-off) | R23 |
+| Core clock, hold at FF, engine | slack >= 0 | +0.07 ps (sign-off) | R23 |
+| Core clock, setup and hold, top (engines by their views) | slack >= 0 | setup +10.5 ps at SS (TT +121.4, FF +166.1), hold +8.1 ps at SS, +6.6 ps at TT, +0.05 ps at FF (sign-off) | R23 |
+| Flat timing across both levels, SS, TT and FF, `func` and `shift` | slack >= 0 | setup +10.5 ps (`func`), +421.6 ps (`shift`) at SS; hold +7.5 ps at SS, +5.9 ps at TT, 0.0 ps at FF (`runs/flat_timing.rst`) | R23 |
+| Core skew over flops and SRAM clock pins, both levels | <= 100 ps | **121.4 ps** (open; R21 130.8 ps, R22 123.9 ps) | R23 |
+| Insertion delay | <= 595 ps | 526.2 ps | R23 |
+| Engine latency within 25 ps of its budget, every slot | budget 210.5 ps | 211.4 to 211.7 ps | R23 |
+| Clock slew at clock-tree pins (only if the SDC limits it) | no limit in the SDC | not judged (largest 121.9 ps, at `clk_trunk1/A`) | R23 |
+| Port skew (sign-off) | <= 44.4 ps | engine 15.1 ps (SS), top 29.9 ps, worst corner of each | R23 |
 | Fine channels per 1,000 cycles, integration length 1 | >= 500 | 500 | top bench, run workload |
-| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R22 netlists |
-| Engine utilization | 53% | 52.60% | R22 (R21's engine) |
-| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R22 |
-| SLVT share | <= 35% | engine 27.1%, top 13.7% | R22 |
-| Hold buffers | < 10% of cell area | engine 3.7%, top 9.5% (1,181 scan delay cells among them) | R22 |
-| Static IR drop per rail, both levels together | <= 3% (engine share 1%, top 2%) | VDD 1.65%, VSS 1.38% (engine 0.58% and 0.53%, top 1.07% and 0.85%) | R22 |
-| Global route overflow | 0 | engine 0, top 0 | R22 |
-| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 outside the stock-block classes (258 rules) and clean; no router marker at either level | R22 |
-| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R22 |
-| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 29/30, 16/20 with one proved equivalent (`runs/verification.rst`) | R22 |
-| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R22 |
-| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines, pass | R22 |
-| Power of the sign-off workload at TT (the grid's load) | sized for 283.0 mW | 282.8 mW, the eight engines counted at their own run's 31.47 mW each (sign-off, estimate) | R22 |
-| Cells | plan: about 25,000 per engine, 17,000 top | synthesis 27,820 per engine, 32,141 top; routed 30,821 per engine, 43,496 top, taps and fill aside | R22 |
+| Bin select to corner-turn write | 4 cycles, equal in all engines | 4 registers on all paths of every engine (`make sample-latency`) | R23 netlists |
+| Engine utilization | 53% | 52.60% | R23 |
+| Channels between engines | <= 12 um | spine 12.000 um, row gaps 6.206 um | R23 |
+| SLVT share | <= 35% | engine 27.1%, top 14.0% | R23 |
+| Hold buffers | < 10% of cell area | engine 3.7%, top 8.6% (263 scan delay cells among them) | R23 |
+| Static IR drop per rail, both levels together | <= 3% (engine share 1%, top 2%) | VDD 1.64%, VSS 1.44% (engine 0.58% and 0.53%, top 1.06% and 0.92%) | R23 |
+| Global route overflow | 0 | engine 0, top 0 | R23 |
+| DRC (kit deck, stock-block classes aside) and LVS | clean | engine 0 and clean; top 0 outside the stock-block classes (258 rules) and clean; no router marker at either level | R23 |
+| Coverage, lines and branches | >= 90% each level | engine 99.7/99.5%, top 99.4/99.1% | R23 |
+| Mutants, all and control | >= 85% and 70% | engine 30/30, 18/20; top 29/30, 16/20 with one proved equivalent (`runs/verification.rst`) | R23 |
+| Four-state simulation, control outputs after reset | no unknown | both final netlists pass | R23 |
+| Scan shift through every chain | every chain | engine 8 chains, top 9 chains through the engines, pass | R23 |
+| Power of the sign-off workload at TT (the grid's load) | sized for 283.0 mW | 282.7 mW, the eight engines counted at their own run's 31.47 mW each (sign-off, estimate) | R23 |
+| Cells | plan: about 25,000 per engine, 17,000 top | synthesis 27,820 per engine, 32,141 top; routed 30,821 per engine, 42,601 top, taps and fill aside | R23 |
 
 ## What is closed and what is open
 
@@ -134,12 +130,11 @@ Closed in this state:
 - Scan chains stitched by location at both levels, the scan shift check, the
   four-state check, the sample-latency check on netlists.
 - Both levels built by `make signoff` from an empty build folder from the
-  RTL of e310224 (R21), and the top again from the RTL of 2232bcd (R22):
-  synthesis, floorplan, power grid, scan, placement,
+  RTL of 2232bcd (R23): synthesis, floorplan, power grid, scan, placement,
   clock tree with its trim, route (the top's spine planned on M7 trunks with
   station taps), the scripted ECO stage, fill, GDS and the hand-off views
   (LEF, Liberty at SS, TT and FF written one corner a session, netlist, DEF,
-  SDC, SPEF). The engine's whole sign-off passes; the top's is given above.
+  SDC, SPEF). The whole sign-off of both levels passes.
 - The top's ECO stage changes few cells and routes only the nets that it
   touches, with a check of their area by the router's checker
   (`runs/eco.rst`, E18 to R18).
@@ -149,29 +144,25 @@ Closed in this state:
 
 Open, in `signoff/pending` or below:
 
-- **Top hold at FF: -0.9 ps on two scan inputs (R22).** The scan inputs of
-  `u_channelizer.u_bin_select.captured_high[1][57]_reg` and `[1][40]`
-  take their scan data from `entries[1][99]_reg` and `entries[0][151]_reg`
-  through two RVT delay cells, and the routed clock reaches the capture 43 ps
-  after the launch. The route stage mended them to 10 ps on placement
-  parasitics, the ECO could not swap the launching flops (too little setup
-  slack), and sign-off and flat timing both read -0.9 ps (TNS -1.2 ps) in
-  `func` and `shift`. A delay cell added in the ECO is the likely mend; the
-  one trial of it (R22a) added cells at every endpoint under 2 ps and its
-  routing rounds did not converge (42 markers after six).
-- **Skew over both levels: 123.9 ps at SS against 100 ps (R22; R21
-  130.8 ps).** The late end is the top's bin select
-  (`u_channelizer.u_bin_select.captured_low[0][80]_reg` at 526.2 ps), the
+- **Skew over both levels: 121.4 ps at SS against 100 ps (R23; R21
+  130.8 ps, R22 123.9 ps).** The late end is the top's bin select
+  (`u_channelizer.u_bin_select.captured_low[0][90]_reg` at 526.2 ps), the
   early end the engine's earliest registers
-  (`u_engine7/u_butterfly.u_multiplier.imaginary_high[18]_reg` at
-  456.6 ps). The late arrivals spread over 69.6 ps (the engine's own spread
+  (`u_engine4/u_butterfly.u_multiplier.imaginary_high[18]_reg` at
+  459.0 ps). The late arrivals spread over 67.1 ps (the engine's own spread
   over its flops and SRAM clock pins is 44.3 ps of it, flat, R21's
   hand-off), and the constraints' 5% derate on both sides adds the other
-  54.3 ps of the skew. Balancing the eight engine pins (4.4 ps apart in
-  R22) and trimming the core flops round their target did not bring it
+  54.3 ps of the skew. Balancing the eight engine pins (6.3 ps apart in
+  R23) and trimming the core flops round their target did not bring it
   down: at this derate the late arrivals would have to lie within about
   45 ps. Attempts and figures are in the pending row.
-- Against the slot budgets (`runs/handoff/budgets`, R21's hand-off): each
+- The top meets hold at FF with almost no margin: +0.05 ps at sign-off and
+  0.0 ps flat, on the scan input of
+  `u_channelizer.u_bin_select.captured_high[1][57]_reg`, which R22 missed
+  by 0.9 ps. The ECO's flavour swaps closed it; its delay-cell step found
+  no endpoint under 0 ps. Since the top's placement does not repeat
+  exactly, another build may leave such an endpoint to that step.
+- Against the slot budgets (`runs/handoff/budgets`, R23's hand-off): each
   engine's register arrivals spread 44.3 ps against the budget's 40 ps, and
   the top drives each engine's `clk` pin with a `BUFx2_ASAP7_75t_SL` where
   the budget and the engine's constraints assume `BUFx2_ASAP7_75t_R`. Every
@@ -189,12 +180,14 @@ Open, in `signoff/pending` or below:
 - The incremental ECO's routing session holds every other net as special
   wiring, and its router does not judge corner spacing against that wiring
   (R17: 5 such markers at sign-off). Check rounds with the router's checker
-  stand in for it. The rounds of bc9e20c, which route again only the nets
-  that markers name, first had work in R22a: nine nets, 9, 5 and 0 markers
-  in three rounds. With the delay cells of R22a's trial they did not
-  converge (32, 27, 15, 7, 15 and 42 markers in six rounds). The ECO's guards (no old cell moved or resized,
-  every other wire unchanged, no untouched net left to route) have not been
-  seen to fail.
+  stand in for it. The rounds route again only the nets that markers name:
+  nine nets went to 0 markers in three rounds in R22a, and R23's slew
+  buffer (five nets) in one. With a delay cell at each endpoint under 2 ps
+  (a trial on R22a) they did not converge (42 markers after six rounds),
+  so the ECO adds delay cells only where hold is still under 0 ps after its
+  swaps; R23 needed none, and that step has not yet inserted a cell in any
+  run. The ECO's guards (no old cell moved or resized, every other wire
+  unchanged, no untouched net left to route) have not been seen to fail.
 - The top's detailed placement does not repeat exactly from identical
   inputs (12,301 mirrored cells in R16 against 12,303 in R15), and the
   member order of one placement group in the engine's floorplan database
@@ -232,7 +225,7 @@ not run. The top was streamed from its routed database without the ECO
 stage. It predates the settings-crossing mend of e310224, so its APPLIED
 register and its settings crossing behave as the mend's commit message
 describes, not as the interface now says. No release has been cut since,
-while the skew item is open (and, for R22, the top's hold).
+while the skew item is open.
 
 ## Layout of the repository
 
@@ -288,9 +281,12 @@ machine with a trial for part of it. In R21 the engine took 45 minutes from
 synthesis to its views, and the top 53 minutes from synthesis to its views
 (its detailed route 23 minutes, against 2 h 55 min in R19); each level's
 sign-off then took 15 minutes (engine, 4 jobs) and 65 minutes (top, 8
-jobs) in R21s. In R22 the top took 30 minutes from synthesis to its route
-stage and 40 minutes in its second detailed route (1,181 scan delay cells
-against 263 in the first).
+jobs) in R21s. In R23 the engine took 1 h 35 min from synthesis to its
+views, beside the top's synthesis, and the top ran from its floorplan
+(09:40 UTC) to its views (12:17) with its ECO stage run twice, 1 h 32 min
+of it in the detailed route (which
+stood at 4 markers from its 5th to its 40th iteration); the top's
+sign-off took about 90 minutes (10 jobs), most of it in drc.
 `THREADS` sets the sign-off's jobs; the flow's stages run on the thread count
 that each level's settings pin (engine 8, top 12), whatever make is given,
 because routing and repair depend on it. At those counts the engine repeats
